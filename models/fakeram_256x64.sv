@@ -1,0 +1,27 @@
+// Simulation model of the 256x64 single-port memory macro
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+
+  // The kit's own model ORs new data into the old word. The macro replaces
+  // it, so we write the word whole. A read without chip enable gives X,
+  // as on the kit's model, so that a stray capture shows up in simulation.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
