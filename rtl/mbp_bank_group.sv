@@ -1,0 +1,64 @@
+// Address, enable and read data registers beside one group of banks
+module mbp_bank_group #(
+  parameter int BANKS = 4
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+
+  input  logic                   read_request,
+  input  logic [7:0]             read_row,
+  input  logic                   write_request,
+  input  logic [7:0]             write_row,
+  input  logic                   read_capture,
+  input  logic [BANKS-1:0][63:0] write_data,
+  output logic [BANKS-1:0][63:0] read_data,
+
+  input  logic                   write_slot,
+  input  logic                   writing,
+  input  logic [7:0]             writing_row
+);
+
+  logic [7:0]             address;
+  logic                   chip_enable;
+  logic                   write_enable;
+  logic [BANKS-1:0][63:0] bank_data;
+  logic                   read_clk;
+
+  // The address register loads on every edge, a read row on odd edges and a
+  // write row on even edges, because the write data come straight from the
+  // result register and cannot wait for a free edge.
+  always_ff @(posedge clk) begin
+    address <= read_request ? read_row : write_row;
+    chip_enable <= !reset & (read_request | write_request);
+    write_enable <= !reset & write_request;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
+    mbp_bank u_bank (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .address      (address),
+      .chip_enable  (chip_enable),
+      .write_enable (write_enable),
+      .write_data   (write_data[bank]),
+      .read_data    (bank_data[bank]),
+      .write_slot   (write_slot),
+      .writing      (writing),
+      .writing_row  (writing_row)
+    );
+  end
+
+  // Read data registers
+  mbp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= bank_data;
+  end
+
+endmodule
