@@ -1,0 +1,159 @@
+# mbp_slice: synthesis and the physical flow, stage by stage. A stage runs again only when
+# the content of one of its inputs has changed, not its date.
+
+DESIGN ?= design.json
+DEPTH ?= 12
+FLOW_BUILD ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PICTURE ?= doc/layout.png
+PICTURE_WIDTH ?= 1000
+SIGNOFF_CONFIG ?= signoff/mbp_slice.toml
+
+# Synthesis threads, pinned like the flow's (flow/settings.tcl) so that runs repeat exactly
+THREADS := 6
+
+json = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or ""; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN) $(1))
+TOP := $(call json,top)
+RTL := $(call json,files)
+RTL_INCLUDES := $(call json,inc)
+ifeq ($(strip $(TOP)),)
+$(error $(DESIGN) names no top module)
+endif
+
+RESULTS := $(FLOW_BUILD)
+REPORTS := $(FLOW_BUILD)/reports
+LOGS := $(FLOW_BUILD)/logs
+HASH := $(FLOW_BUILD)/hash
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+SDC_FUNC := constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC_FUNC)
+
+export PLATFORM_DIR
+
+.PHONY: all synth floorplan pdn scan place cts route eco final gds picture check-floorplan early equiv versions clean FORCE
+all: gds
+
+# Content stamps: a stamp file changes only when the listed files or values change
+define stamp
+	@mkdir -p $(HASH)
+	@{ $(foreach value,$(2),echo '$(value)';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage of the place-and-route flow: $(1) stage, $(2) database in, $(3) database out
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if ! FLOW_STAGE=$(1) FLOW_TOP=$(TOP) FLOW_IN=$(2) FLOW_OUT=$(3).partial FLOW_NETLIST=$(RESULTS)/1_synth.v \
+	    FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(REPORTS) FLOW_DEF=$(basename $(3)).def FLOW_HOOKS=$(PNR_HOOKS) \
+	    FLOW_ECO_DIR=eco $(PNR_RUN) flow/setup.tcl > $(LOGS)/$(1).log 2>&1; then \
+	    tail -n 30 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/$(1).log; then \
+	    echo "$(1): a constraint names what the design lacks"; exit 1; fi; \
+	mv $(3).partial $(3); \
+	echo "$(1) $$(( $$(date +%s) - $$start )) s" >> $(LOGS)/times.txt; \
+	echo "$(1): done in $$(( $$(date +%s) - $$start )) s"
+endef
+
+# Synthesis
+$(HASH)/synth: $(DESIGN) $(RTL) FORCE
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC),DEPTH=$(DEPTH) EFFORT=$(SYNTH_EFFORT) TOP=$(TOP) INCLUDES=$(RTL_INCLUDES) SYNTH=$(SYNTH))
+$(RESULTS)/1_synth.v: $(HASH)/synth
+	@mkdir -p $(RESULTS)/synth $(LOGS)
+	@echo "synth: running, log in $(LOGS)/synth.log"
+	@start=$$(date +%s); \
+	if ! SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_INCLUDES="$(RTL_INCLUDES)" DEPTH=$(DEPTH) \
+	    SYNTH_OUT=$(RESULTS)/synth SYNTH_SDC=$(SDC_FUNC) SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1; then \
+	    tail -n 30 $(LOGS)/synth.log; echo "synth: failed"; exit 1; fi; \
+	cp $(RESULTS)/synth/synth.v $@; \
+	echo "synth $$(( $$(date +%s) - $$start )) s" >> $(LOGS)/times.txt; \
+	cat $(RESULTS)/synth/synth_summary.txt
+
+# Floorplan, power grid, scan, placement
+$(HASH)/floorplan: $(RESULTS)/1_synth.v FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl,PNR=$(PNR) PLATFORM=$(PLATFORM_DIR))
+$(RESULTS)/2_floorplan.odb: $(HASH)/floorplan
+	$(call run_stage,floorplan,,$@)
+
+$(HASH)/pdn: $(RESULTS)/2_floorplan.odb FORCE
+	@test -f flow/pdn.tcl || { echo "pdn: flow/pdn.tcl is missing"; exit 1; }
+	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl $(wildcard flow/bumps.tcl))
+$(RESULTS)/3_pdn.odb: $(HASH)/pdn
+	$(call run_stage,pdn,$(RESULTS)/2_floorplan.odb,$@)
+
+$(HASH)/scan: $(RESULTS)/3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/scan.tcl)
+$(RESULTS)/4_scan.odb: $(HASH)/scan
+	$(call run_stage,scan,$(RESULTS)/3_pdn.odb,$@)
+
+$(HASH)/place: $(RESULTS)/4_scan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl)
+$(RESULTS)/5_place.odb: $(HASH)/place
+	$(call run_stage,place,$(RESULTS)/4_scan.odb,$@)
+
+# Clock tree, routing, ECO, final views
+$(HASH)/cts: $(RESULTS)/5_place.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl)
+$(RESULTS)/6_cts.odb: $(HASH)/cts
+	$(call run_stage,cts,$(RESULTS)/5_place.odb,$@)
+
+$(HASH)/route: $(RESULTS)/6_cts.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl)
+$(RESULTS)/7_route.odb: $(HASH)/route
+	$(call run_stage,route,$(RESULTS)/6_cts.odb,$@)
+
+$(HASH)/eco: $(RESULTS)/7_route.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl $(wildcard eco/*.tcl))
+$(RESULTS)/8_eco.odb: $(HASH)/eco
+	$(call run_stage,eco,$(RESULTS)/7_route.odb,$@)
+
+$(HASH)/final: $(RESULTS)/8_eco.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/final.tcl)
+$(RESULTS)/9_final.odb: $(HASH)/final
+	$(call run_stage,final,$(RESULTS)/8_eco.odb,$@)
+
+$(HASH)/gds: $(RESULTS)/9_final.odb FORCE
+	$(call stamp,$(RESULTS)/final.def flow/merge_gds.py)
+$(RESULTS)/final.gds: $(HASH)/gds
+	$(KLAYOUT) -zz -rd def_file=$(RESULTS)/final.def -rd gds_out=$(RESULTS)/final.partial.gds \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	    -rd cell_gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	    -rd allow_empty='fakeram_256x64' -r flow/merge_gds.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
+	@mv $(RESULTS)/final.partial.gds $@
+	@tail -n 1 $(LOGS)/gds.log
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn: $(RESULTS)/3_pdn.odb
+scan: $(RESULTS)/4_scan.odb
+place: $(RESULTS)/5_place.odb
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/7_route.odb
+eco: $(RESULTS)/8_eco.odb
+final: $(RESULTS)/9_final.odb
+gds: $(RESULTS)/final.gds
+
+# Checks and pictures on the placed or final DEF
+LAST_DEF = $(if $(wildcard $(RESULTS)/final.def),$(RESULTS)/final.def,$(RESULTS)/5_place.def)
+
+check-floorplan: $(RESULTS)/5_place.odb
+	FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/5_place.def CHECK_DEPTH=$(DEPTH) CHECK_SETTINGS=$(CHECK_SETTINGS) $(VIEWER_RUN) checks/floorplan.tcl
+
+picture: $(RESULTS)/5_place.odb
+	@mkdir -p $(dir $(PICTURE))
+	FLOW_TOP=$(TOP) PICTURE_DEF=$(LAST_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER_RUN) flow/picture.tcl
+
+early: $(RESULTS)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/5_place.def
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,95 @@
+# Flow settings for mbp_slice, by stage
+
+# Session
+set threads 6
+set platform $::env(PLATFORM_DIR)
+set top $::env(FLOW_TOP)
+set bank_master fakeram_256x64
+set site asap7sc7p5t
+
+# Libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/$bank_master.lef]
+proc corner_libs {corner} {
+    set dir $::platform/lib/NLDM
+    set libs {}
+    foreach flavour {LVT RVT SLVT} {
+        lappend libs $dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+        lappend libs $dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            lappend libs $dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+        }
+    }
+    lappend libs $dir/$::bank_master.lib
+    return $libs
+}
+set corners {SS FF}
+
+# Cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQN* ICG* SDF*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# Floorplan
+set die_aspect 1.6
+set utilization 0.52
+set core_margin 2.16
+set bank_grid_y 0.048
+set bank_grid_x 0.432
+set bank_channel 12.0
+set bank_gap_y 0.96
+set bank_halo {2.16 2.16}
+set tap_distance 25
+
+# Pins
+set pin_layer M5
+set pin_size {0.024 0.6}
+set pin_grid 0.048
+set pin_edge_margin 3.0
+set north_pin_pitch 0.576
+set south_order_head {ev_valid ev_ready dl_valid dl_ready}
+set south_bytes_ev 16
+set south_bytes_dl 20
+
+# Routing layers
+# M1 holds only the cells' pins and rails; M8 and M9 carry the supply alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+
+# Scan
+set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 9
+set scan_core_chains 8
+set scan_clock_core clk
+set scan_clock_apb pclk
+
+# Placement
+set place_density 0.60
+set port_register_rows 3
+set place_seed 1
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 30
+set bank_clock_advance 70
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_leaf BUFx6f_ASAP7_75t_L
+set bank_branch_lead 40
+set bank_branch_trials 8
+set hold_margin 5
+set setup_margin 0
+
+# Routing and final
+set antenna_iterations 3
