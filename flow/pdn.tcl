@@ -1,0 +1,174 @@
+# Power grid of mbp_slice, fed from the package bumps
+source [file join [file dirname [info script]] bumps.tcl]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and the M5 to M7 mesh
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 1.0
+
+# M8 and M9 are drawn here and joined to the mesh by pdngen as an existing
+# grid, because pdngen runs straps over the whole core and drops every other
+# strap of a bundle at the minimum spacing.
+proc draw_strap {net layer x0 y0 x1 y1} {
+  global block tech dbu
+  set wires [[$block findNet $net] getSWires]
+  set wire [expr {[llength $wires] ? [lindex $wires 0] : [odb::dbSWire_create [$block findNet $net] ROUTED]}]
+  odb::dbSBox_create $wire [$tech findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
+}
+
+# M9 bundles under the bump columns
+set strap_width 2.0
+set strap_pitch 3.0
+set bundle_straps 7
+set half_bundle [expr {(($bundle_straps - 1) * $strap_pitch + $strap_width) / 2.0}]
+set supply_columns [bump_columns $die_width]
+foreach column $supply_columns {
+  lassign $column x net
+  for {set k 0} {$k < $bundle_straps} {incr k} {
+    set left [expr {$x - $half_bundle + $k * $strap_pitch}]
+    draw_strap $net M9 $left $core_bottom [expr {$left + $strap_width}] $core_top
+  }
+}
+
+# M8 tracks in three stretches: west of the first VSS column, up to the last
+# VDD column, and east of it. In an outer stretch one rail has no column of
+# its own. Its share of the tracks evens the drop of a uniform load fed from
+# one end, which goes with the square of the distance to the nearest column.
+set vdd_columns [lmap column [lsearch -index 1 -inline -all $supply_columns VDD] {lindex $column 0}]
+set vss_columns [lmap column [lsearch -index 1 -inline -all $supply_columns VSS] {lindex $column 0}]
+if {[llength $vdd_columns] < 1 || [llength $vss_columns] < 1} {
+  error "pdn: a die $die_width um wide leaves one rail without a bump column"
+}
+set first_vss [lindex $vss_columns 0]
+set last_vdd [lindex $vdd_columns end]
+
+proc feed_distance {from to columns} {
+  set worst 0.0
+  for {set x $from} {$x <= $to} {set x [expr {$x + 0.5}]} {
+    set nearest [tcl::mathfunc::min {*}[lmap column $columns {expr {abs($x - $column)}}]]
+    set worst [expr {max($worst, $nearest)}]
+  }
+  return $worst
+}
+
+set west_vss [feed_distance $core_left $first_vss $vss_columns]
+set west_vdd [feed_distance $core_left $first_vss $vdd_columns]
+set east_vdd [feed_distance $last_vdd $core_right $vdd_columns]
+set east_vss [feed_distance $last_vdd $core_right $vss_columns]
+set west_share [expr {$west_vss ** 2 / ($west_vss ** 2 + $west_vdd ** 2)}]
+set east_share [expr {$east_vdd ** 2 / ($east_vdd ** 2 + $east_vss ** 2)}]
+puts [format "pdn: M8 %.0f%% VSS west of x = %.1f um, %.0f%% VDD east of x = %.1f um" \
+  [expr {100 * $west_share}] $first_vss [expr {100 * $east_share}] $last_vdd]
+
+# Spreads a share evenly over the tracks
+proc track_net {track share major minor} {
+  expr {floor(($track + 1) * $share) > floor($track * $share) ? $major : $minor}
+}
+
+set strap_gap [expr {$strap_pitch - $strap_width}]
+set track 0
+for {set y [expr {$core_bottom + $strap_gap / 2.0}]} {$y + $strap_width <= $core_top} {set y [expr {$y + $strap_pitch}]} {
+  set west [track_net $track $west_share VSS VDD]
+  set middle [expr {$track % 2 ? "VSS" : "VDD"}]
+  set east [track_net $track $east_share VDD VSS]
+
+  # Where a track changes rail at a column, the column's rail runs across its bundle
+  set start $core_left
+  set net $west
+  foreach {boundary column_net next} [list $first_vss VSS $middle $last_vdd VDD $east] {
+    if {$next eq $net} continue
+    if {$net eq $column_net} {
+      set end [expr {$boundary + $half_bundle}]
+      set next_start [expr {$end + $strap_gap}]
+    } else {
+      set next_start [expr {$boundary - $half_bundle}]
+      set end [expr {$next_start - $strap_gap}]
+    }
+    draw_strap $net M8 $start $y $end [expr {$y + $strap_width}]
+    set start $next_start
+    set net $next
+  }
+  draw_strap $net M8 $start $y $core_right [expr {$y + $strap_width}]
+  incr track
+}
+define_pdn_grid -existing -name upper
+
+# Vias. Cut pitches above M6 are those the DRC deck accepts: V6 and V7 need
+# 45 nm of space where pdngen would leave 34 and 46 nm.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Banks join from M5 straps over their M4 supply pins
+define_pdn_grid -macro -default -name banks -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen
+
+# Block pins on the M9 straps
+foreach net {VDD VSS} {
+  set net_object [$block findNet $net]
+  set port [$block findBTerm $net]
+  if {$port eq "NULL"} {
+    set port [odb::dbBTerm_create $net_object $net]
+  }
+  $port setSigType [$net_object getSigType]
+  $port setSpecial
+  set pin [odb::dbBPin_create $port]
+  foreach wire [$net_object getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  $pin setPlacementStatus FIRM
+}
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+# The kit gives M8 and M9 no resistance, which stops the flow's own drop
+# analysis (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Bump map and feed points beside the database
+set results [file dirname $::env(FLOW_OUT)]
+set sites [bump_sites $die_width $die_height]
+dict for {name boxes} [bump_feeds $block $sites] {
+  if {[llength $boxes] == 0} {
+    error "pdn: bump $name has no M8 to M9 via of its net under its pad"
+  }
+}
+write_bump_map [file join $results bumps.csv] $die_width $die_height
+write_power_sources [file join $results power_sources.toml] $block $sites
