@@ -33,7 +33,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC_FUNC)
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn scan place cts route eco final gds picture check-floorplan early equiv versions clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final gds picture check-floorplan early equiv versions ci clean FORCE
 all: gds
 
 # Content stamps: a stamp file changes only when the listed files or values change
@@ -151,6 +151,10 @@ picture: $(RESULTS)/5_place.odb
 
 early: $(RESULTS)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/5_place.def
+
+# Continuous integration, as .ci/run calls it
+ci:
+	checks/ci.sh
 
 versions:
 	@$(TOOL_VERSIONS)
