@@ -5,7 +5,7 @@ Goldsinny-MBP interface
 every order event from the matching core into at most two book deltas for the
 feed publisher. This document gives what is seen at the ports and in the
 registers, completely enough to verify the block from it. The parameter
-``DEPTH`` (12 in this implementation, legal range 10 to 14) is the number of
+``DEPTH`` (14 in this implementation, legal range 10 to 14) is the number of
 price levels held for each instrument side. The published window is always
 eight levels.
 
@@ -384,9 +384,11 @@ pause written while ``ev_ready`` is 1 may or may not stop that event.
 
 An access to an offset not in the table completes with ``pslverr`` 1 and no
 effect, without waiting for the core. A write to a read-only register has no
-effect and completes with ``pslverr`` 0. ID is answered without the core. An
-access to any other register completes with ``pslverr`` 1, ``prdata`` 0 and
-no effect when the APB side sees the core in reset as it starts the access.
+effect and completes with ``pslverr`` 0 without waiting for the core, also
+while the core is in reset. ID is answered without the core. A read of
+CONTROL, STATUS or a counter, and a write of CONTROL, need the core: such an
+access completes with ``pslverr`` 1, ``prdata`` 0 and no effect when the APB
+side sees the core in reset as it starts the access.
 Once the access has been passed to the core, it waits for the core and is
 served by it, after the core reset ends if one came in between. Register writes
 are idempotent, so a write that meets a core reset may take effect once more
@@ -429,6 +431,12 @@ stages each way, plus the response).
 
 An event accepted after ``rst_n`` has fallen but before ``ev_ready`` drops is
 discarded, and so are deltas not transferred by the time ``dl_valid`` drops.
+
+After power-up and after scan shift, ``presetn`` must have been low for at
+least 30 ns before ``rst_n`` rises. Until its own reset lands, the APB side can
+hold a random request, which the core would otherwise serve as soon as it
+leaves reset. The register crossing also assumes that ``clk`` runs at least
+five times as fast as ``pclk``, as it does in functional operation.
 
 Scan
 ----

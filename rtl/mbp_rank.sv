@@ -5,7 +5,7 @@
 // quantity in one adder, so that the new quantity and count of every level
 // are ready at once. The update stage only has to select among them.
 module mbp_rank #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 14
 ) (
   input  logic                   clk,
   input  logic                   scan_en,

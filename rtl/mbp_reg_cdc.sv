@@ -4,7 +4,7 @@
 // acknowledge, with index, write flag and data held here while the request
 // is up, and is answered once the acknowledge has come back.
 module mbp_reg_cdc #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 14
 ) (
   input  logic        pclk,
   input  logic        preset,

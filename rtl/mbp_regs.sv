@@ -3,7 +3,7 @@
 // A write serve of index 1 loads CONTROL, and a read serve loads the indexed
 // register into read_data, which then holds until the next serve.
 module mbp_regs #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 14
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -1,6 +1,6 @@
 // Market-by-price delta generator of one publish slice
 module mbp_slice #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@
 // insert. The result row and a held copy of the result before it load only
 // for an event.
 module mbp_update #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 14
 ) (
   input  logic                   clk,
   input  logic                   reset,
