@@ -26,11 +26,23 @@
   ],
   "bench": {
     "top": "mbp_tb",
-    "files": ["tb/mbp_tb.sv"],
+    "files": ["tb/mbp_model.sv", "tb/mbp_source.sv", "tb/mbp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=counters"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": null,
