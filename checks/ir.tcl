@@ -25,17 +25,15 @@ set scales [setting IR_SCALES {1.0 1.25}]
 set limit_pct [setting IR_LIMIT_PCT 2.4]
 
 # Design
-if {[setting IR_ODB ""] ne ""} {
-  read_db $::env(IR_ODB)
-} else {
-  foreach lef [setting IR_LEFS ""] {
-    read_lef $lef
-  }
-  if {[setting IR_DEF ""] eq ""} {
-    fail "neither IR_ODB nor IR_DEF is given"
-  }
-  read_def $::env(IR_DEF)
+if {[setting IR_DEF ""] eq "" || ![file readable $::env(IR_DEF)]} {
+  fail "the placed DEF '[setting IR_DEF ""]' cannot be read"
 }
+source [file join [file dirname [info script]] .. flow settings.tcl]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 if {$block eq "NULL"} {
@@ -219,12 +217,14 @@ foreach scale $scales {
     puts $summary [format "%s,%.2f,%.1f,%.2f,%.3f,%.2f,%s,%s,%s" \
       $net $scale $power_mw [expr {1e3 * $worst}] $drop_pct $allowed {*}$where $verdict]
 
-    # IR map
+    # IR map on the cell rails, with only the instance outlines drawn over it
     gui::set_heatmap IRDrop Net $net
     gui::set_heatmap IRDrop Layer M1
     gui::set_heatmap IRDrop ShowLegend 1
     gui::set_heatmap IRDrop rebuild
-    save_image -width 1400 -display_option {{Heat Maps/IR Drop} true} $stem.png
+    save_image -width 1400 -display_option {{Heat Maps/IR Drop} true} -display_option {{Layers/*} false} \
+      -display_option {{Nets/*} false} -display_option {{Shape Types/Pins} false} \
+      -display_option {{Misc/Instances/Names} false} -display_option {{Misc/Scale bar} true} $stem.png
     if {![file exists $stem.png]} {
       fail "no IR map was drawn for $net"
     }

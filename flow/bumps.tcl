@@ -1,25 +1,27 @@
 # Package bump map and the grid's feed points under it
 
 # Sites lie on a 50 um grid whose first point is 25 um in from the southwest
-# die corner. Columns alternate VDD and VSS from the west, VDD first. A site
-# is used only where its whole pad lies on the die.
+# die corner. Columns alternate VDD and VSS from the west, VDD first.
+# A bump belongs to the block when its centre lies inside the die. Its pad
+# may overhang the die edge, since the bump sits over the chip, and the
+# block's M9 under the part of the pad on the die is still fed from it.
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 20.0
 
 proc bump_columns {die_width} {
-  global bump_pitch bump_offset bump_pad
+  global bump_pitch bump_offset
   set columns {}
-  for {set i 0} {$bump_offset + $i * $bump_pitch + $bump_pad / 2.0 <= $die_width} {incr i} {
+  for {set i 0} {$bump_offset + $i * $bump_pitch < $die_width} {incr i} {
     lappend columns [list [expr {$bump_offset + $i * $bump_pitch}] [expr {$i % 2 ? "VSS" : "VDD"}]]
   }
   return $columns
 }
 
 proc bump_rows {die_height} {
-  global bump_pitch bump_offset bump_pad
+  global bump_pitch bump_offset
   set rows {}
-  for {set j 0} {$bump_offset + $j * $bump_pitch + $bump_pad / 2.0 <= $die_height} {incr j} {
+  for {set j 0} {$bump_offset + $j * $bump_pitch < $die_height} {incr j} {
     lappend rows [expr {$bump_offset + $j * $bump_pitch}]
   }
   return $rows
@@ -69,12 +71,13 @@ proc read_bump_map {path} {
   return $sites
 }
 
-# The feed points of a bump are the M8 to M9 via arrays of its net under its
-# pad, where the pad's current reaches the grid. Gives a dict from bump name
-# to boxes in database units.
+# The feed points of a bump are the M8 to M9 via arrays of its net under the
+# part of its pad on the die, where the pad's current reaches the grid. Gives
+# a dict from bump name to boxes in database units.
 proc bump_feeds {block sites} {
   set dbu [$block getDbUnitsPerMicron]
   set m8 [[[$block getDataBase] getTech] findLayer M8]
+  set die [$block getDieArea]
   set feeds [dict create]
   foreach site $sites {
     lassign $site name net x y pad
@@ -82,12 +85,16 @@ proc bump_feeds {block sites} {
     set net_object [$block findNet $net]
     if {$net_object eq "NULL"} continue
     set half [expr {$pad / 2.0}]
+    set left [expr {max($x - $half, [$die xMin] / double($dbu))}]
+    set bottom [expr {max($y - $half, [$die yMin] / double($dbu))}]
+    set right [expr {min($x + $half, [$die xMax] / double($dbu))}]
+    set top [expr {min($y + $half, [$die yMax] / double($dbu))}]
     foreach wire [$net_object getSWires] {
       foreach box [$wire getWires] {
         if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[$box getBlockVia] getBottomLayer] ne $m8} continue
         set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {abs($centre_x - $x) <= $half && abs($centre_y - $y) <= $half} {
+        if {$centre_x >= $left && $centre_x <= $right && $centre_y >= $bottom && $centre_y <= $top} {
           dict lappend feeds $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }

@@ -39,18 +39,27 @@ proc draw_strap {net layer x0 y0 x1 y1} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
 }
 
-# M9 bundles under the bump columns
+# M9 bundles under the bump columns. A bundle under a pad that overhangs the
+# die keeps only the straps inside the core.
 set strap_width 2.0
 set strap_pitch 3.0
 set bundle_straps 7
 set half_bundle [expr {(($bundle_straps - 1) * $strap_pitch + $strap_width) / 2.0}]
 set supply_columns [bump_columns $die_width]
+set bundle_edges [dict create]
 foreach column $supply_columns {
   lassign $column x net
+  set edges {}
   for {set k 0} {$k < $bundle_straps} {incr k} {
     set left [expr {$x - $half_bundle + $k * $strap_pitch}]
+    if {$left < $core_left || $left + $strap_width > $core_right} continue
     draw_strap $net M9 $left $core_bottom [expr {$left + $strap_width}] $core_top
+    lappend edges $left [expr {$left + $strap_width}]
   }
+  if {[llength $edges] == 0} {
+    error "pdn: no M9 strap fits under the bump column at x = $x um"
+  }
+  dict set bundle_edges $x [list [tcl::mathfunc::min {*}$edges] [tcl::mathfunc::max {*}$edges]]
 }
 
 # M8 tracks in three stretches: west of the first VSS column, up to the last
@@ -83,35 +92,47 @@ set east_share [expr {$east_vdd ** 2 / ($east_vdd ** 2 + $east_vss ** 2)}]
 puts [format "pdn: M8 %.0f%% VSS west of x = %.1f um, %.0f%% VDD east of x = %.1f um" \
   [expr {100 * $west_share}] $first_vss [expr {100 * $east_share}] $last_vdd]
 
-# Spreads a share evenly over the tracks
-proc track_net {track share major minor} {
-  expr {floor(($track + 1) * $share) > floor($track * $share) ? $major : $minor}
+# The minority rail of an outer stretch keeps part of its middle-stretch
+# tracks, spread evenly, and these run on under the other rail's column.
+# Tracks that changed rail there would cut its M8 for the 22 um of the bundle.
+proc outer_net {track middle majority minority share} {
+  if {$middle eq $majority} {
+    return $majority
+  }
+  set fraction [expr {min(1.0, 2.0 * $share)}]
+  set pair [expr {$track / 2}]
+  expr {floor(($pair + 1) * $fraction) > floor($pair * $fraction) ? $minority : $majority}
 }
 
 set strap_gap [expr {$strap_pitch - $strap_width}]
 set track 0
 for {set y [expr {$core_bottom + $strap_gap / 2.0}]} {$y + $strap_width <= $core_top} {set y [expr {$y + $strap_pitch}]} {
-  set west [track_net $track $west_share VSS VDD]
   set middle [expr {$track % 2 ? "VSS" : "VDD"}]
-  set east [track_net $track $east_share VDD VSS]
+  set west [outer_net $track $middle VSS VDD [expr {1.0 - $west_share}]]
+  set east [outer_net $track $middle VDD VSS [expr {1.0 - $east_share}]]
 
   # Where a track changes rail at a column, the column's rail runs across its bundle
   set start $core_left
   set net $west
   foreach {boundary column_net next} [list $first_vss VSS $middle $last_vdd VDD $east] {
     if {$next eq $net} continue
+    lassign [dict get $bundle_edges $boundary] bundle_left bundle_right
     if {$net eq $column_net} {
-      set end [expr {$boundary + $half_bundle}]
+      set end $bundle_right
       set next_start [expr {$end + $strap_gap}]
     } else {
-      set next_start [expr {$boundary - $half_bundle}]
+      set next_start $bundle_left
       set end [expr {$next_start - $strap_gap}]
     }
-    draw_strap $net M8 $start $y $end [expr {$y + $strap_width}]
+    if {$end > $start} {
+      draw_strap $net M8 $start $y [expr {min($end, $core_right)}] [expr {$y + $strap_width}]
+    }
     set start $next_start
     set net $next
   }
-  draw_strap $net M8 $start $y $core_right [expr {$y + $strap_width}]
+  if {$start < $core_right} {
+    draw_strap $net M8 $start $y $core_right [expr {$y + $strap_width}]
+  }
   incr track
 }
 define_pdn_grid -existing -name upper
