@@ -50,7 +50,7 @@ foreach folder [split [string trim $::env(SYNTH_INCLUDES)]] {
 read_rtl -top $top -parameter DEPTH=$depth {*}$includes -ignore_assertions $sources
 
 set free_scan_enable 0
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/synth.v
