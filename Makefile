@@ -2,7 +2,7 @@
 # the content of one of its inputs has changed, not its date.
 
 DESIGN ?= design.json
-DEPTH ?= 12
+DEPTH ?= 14
 FLOW_BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -29,11 +29,12 @@ HASH := $(FLOW_BUILD)/hash
 include tools/tools.mk
 
 SDC_FUNC := constraints/func.sdc
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC_FUNC)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/verify.tcl flow/bank_clock.tcl $(PNR_HOOKS) $(SDC_FUNC)
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn scan place cts route eco final gds picture check-floorplan early equiv versions ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final gds picture check-floorplan check-slvt check-outline \
+    check-clocks handoff early signoff equiv versions ci clean FORCE
 all: gds
 
 # Content stamps: a stamp file changes only when the listed files or values change
@@ -43,6 +44,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Hand edits after a stage, sourced before its checks: POST_FLOORPLAN_TCL, POST_PLACE_TCL and so on
+upper = $(shell echo '$(1)' | tr a-z A-Z)
+post_tcl = $(POST_$(call upper,$(1))_TCL)
+
 # A stage of the place-and-route flow: $(1) stage, $(2) database in, $(3) database out
 define run_stage
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -50,9 +55,9 @@ define run_stage
 	@start=$$(date +%s); \
 	if ! FLOW_STAGE=$(1) FLOW_TOP=$(TOP) FLOW_IN=$(2) FLOW_OUT=$(3).partial FLOW_NETLIST=$(RESULTS)/1_synth.v \
 	    FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(REPORTS) FLOW_DEF=$(basename $(3)).def FLOW_HOOKS=$(PNR_HOOKS) \
-	    FLOW_ECO_DIR=eco $(PNR_RUN) flow/setup.tcl > $(LOGS)/$(1).log 2>&1; then \
-	    tail -n 30 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
-	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/$(1).log; then \
+	    FLOW_ECO_DIR=eco FLOW_POST_TCL=$(call post_tcl,$(1)) $(PNR_RUN) flow/setup.tcl > $(LOGS)/$(1).log 2>&1; then \
+	    grep -E '^Verify:' $(LOGS)/$(1).log || tail -n 30 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+	if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/$(1).log; then \
 	    echo "$(1): a constraint names what the design lacks"; exit 1; fi; \
 	mv $(3).partial $(3); \
 	echo "$(1) $$(( $$(date +%s) - $$start )) s" >> $(LOGS)/times.txt; \
@@ -70,60 +75,65 @@ $(RESULTS)/1_synth.v: $(HASH)/synth
 	    SYNTH_OUT=$(RESULTS)/synth SYNTH_SDC=$(SDC_FUNC) SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
 	    $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1; then \
 	    tail -n 30 $(LOGS)/synth.log; echo "synth: failed"; exit 1; fi; \
+	if grep -E $(SYNTH_SDC_FAILED) $(LOGS)/synth.log; then \
+	    echo "synth: a constraint fails or names what the design lacks"; exit 1; fi; \
 	cp $(RESULTS)/synth/synth.v $@; \
 	echo "synth $$(( $$(date +%s) - $$start )) s" >> $(LOGS)/times.txt; \
 	cat $(RESULTS)/synth/synth_summary.txt
 
 # Floorplan, power grid, scan, placement
 $(HASH)/floorplan: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl,PNR=$(PNR) PLATFORM=$(PLATFORM_DIR))
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl $(call post_tcl,floorplan),PNR=$(PNR) PLATFORM=$(PLATFORM_DIR))
 $(RESULTS)/2_floorplan.odb: $(HASH)/floorplan
 	$(call run_stage,floorplan,,$@)
 
 $(HASH)/pdn: $(RESULTS)/2_floorplan.odb FORCE
 	@test -f flow/pdn.tcl || { echo "pdn: flow/pdn.tcl is missing"; exit 1; }
-	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl $(wildcard flow/bumps.tcl))
+	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl $(call post_tcl,pdn) $(wildcard flow/bumps.tcl))
 $(RESULTS)/3_pdn.odb: $(HASH)/pdn
 	$(call run_stage,pdn,$(RESULTS)/2_floorplan.odb,$@)
 
 $(HASH)/scan: $(RESULTS)/3_pdn.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/scan.tcl)
+	$(call stamp,$< $(FLOW_COMMON) flow/scan.tcl $(call post_tcl,scan))
 $(RESULTS)/4_scan.odb: $(HASH)/scan
 	$(call run_stage,scan,$(RESULTS)/3_pdn.odb,$@)
 
 $(HASH)/place: $(RESULTS)/4_scan.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl)
+	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl $(call post_tcl,place))
 $(RESULTS)/5_place.odb: $(HASH)/place
 	$(call run_stage,place,$(RESULTS)/4_scan.odb,$@)
 
 # Clock tree, routing, ECO, final views
 $(HASH)/cts: $(RESULTS)/5_place.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl)
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl $(call post_tcl,cts))
 $(RESULTS)/6_cts.odb: $(HASH)/cts
 	$(call run_stage,cts,$(RESULTS)/5_place.odb,$@)
 
 $(HASH)/route: $(RESULTS)/6_cts.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl)
+	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl $(call post_tcl,route))
 $(RESULTS)/7_route.odb: $(HASH)/route
 	$(call run_stage,route,$(RESULTS)/6_cts.odb,$@)
 
 $(HASH)/eco: $(RESULTS)/7_route.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl $(wildcard eco/*.tcl))
+	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl $(call post_tcl,eco) $(wildcard eco/*.tcl))
 $(RESULTS)/8_eco.odb: $(HASH)/eco
 	$(call run_stage,eco,$(RESULTS)/7_route.odb,$@)
 
 $(HASH)/final: $(RESULTS)/8_eco.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/final.tcl)
+	$(call stamp,$< $(FLOW_COMMON) flow/final.tcl $(call post_tcl,final))
 $(RESULTS)/9_final.odb: $(HASH)/final
 	$(call run_stage,final,$(RESULTS)/8_eco.odb,$@)
 
+# The reader must know every cell's LEF: without its size a cell flipped in its row (FS)
+# is mirrored about its origin and lands one row too low.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 $(HASH)/gds: $(RESULTS)/9_final.odb FORCE
-	$(call stamp,$(RESULTS)/final.def flow/merge_gds.py)
+	$(call stamp,$(RESULTS)/final.def flow/merge_gds.py,LEFS=$(GDS_LEFS) CELLS=$(GDS_CELLS))
 $(RESULTS)/final.gds: $(HASH)/gds
 	$(KLAYOUT) -zz -rd def_file=$(RESULTS)/final.def -rd gds_out=$(RESULTS)/final.partial.gds \
-	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
-	    -rd cell_gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 	    -rd allow_empty='fakeram_256x64' -r flow/merge_gds.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
 	@mv $(RESULTS)/final.partial.gds $@
 	@tail -n 1 $(LOGS)/gds.log
@@ -145,12 +155,62 @@ LAST_DEF = $(if $(wildcard $(RESULTS)/final.def),$(RESULTS)/final.def,$(RESULTS)
 check-floorplan: $(RESULTS)/5_place.odb
 	FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/5_place.def CHECK_DEPTH=$(DEPTH) CHECK_SETTINGS=$(CHECK_SETTINGS) $(VIEWER_RUN) checks/floorplan.tcl
 
+# SLVT share of the synthesized netlist and, once built, of the final one
+check-slvt: $(RESULTS)/1_synth.v
+	tclsh checks/slvt.tcl $(RESULTS)/1_synth.v $(wildcard $(RESULTS)/final.v)
+
+# Outline and starting utilization, on the last DEF
+check-outline: $(RESULTS)/5_place.odb
+	FLOW_TOP=$(TOP) CHECK_DEF=$(LAST_DEF) CHECK_NETLIST=$(RESULTS)/1_synth.v CHECK_EDIT=$(CHECK_EDIT) $(VIEWER_RUN) checks/outline.tcl
+
+# Insertion delay and skew of the register tree and the bank branch, one corner a session
+CLOCK_CORNERS := SS FF
+check-clocks: $(RESULTS)/9_final.odb
+	@for corner in $(CLOCK_CORNERS); do \
+	    FLOW_TOP=$(TOP) CHECK_CORNER=$$corner CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/final.spef \
+	        CHECK_SDC=$(SDC_FUNC) CHECK_EDIT=$(CHECK_EDIT) $(VIEWER_RUN) checks/clock_tree.tcl > $(LOGS)/clocks_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|Clock arrivals|  )' $(LOGS)/clocks_$$corner.log | grep -v '^  [A-Za-z0-9_]*_ASAP7' ; \
+	    if [ $$status -ne 0 ]; then echo "check-clocks: failed at $$corner, log in $(LOGS)/clocks_$$corner.log"; exit 1; fi; \
+	done
+
+# Hand-off views: GDS, LEF abstract, a Liberty model for each corner, netlist, parasitics,
+# the constraints of each mode and the pin order
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+SDC_SHIFT := constraints/shift.sdc
+HANDOFF_RUN = HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) FLOW_TOP=$(TOP) $(PNR_RUN) flow/handoff.tcl
+handoff: $(RESULTS)/final.gds
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/model.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: timing model at $$corner"; \
+	    HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/model.sdc $(HANDOFF_RUN) > $(LOGS)/handoff_$$corner.log 2>&1 || \
+	        { tail -n 20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	@for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
+	    HANDOFF_VIEW=sdc HANDOFF_MODE=$${mode%%:*} HANDOFF_SDC=$${mode#*:} $(HANDOFF_RUN) > $(LOGS)/handoff_$${mode%%:*}.log 2>&1 || \
+	        { tail -n 20 $(LOGS)/handoff_$${mode%%:*}.log; exit 1; }; \
+	done
+	@HANDOFF_VIEW=abstract $(HANDOFF_RUN) > $(LOGS)/handoff.log 2>&1 || { tail -n 20 $(LOGS)/handoff.log; exit 1; }
+	@rm $(HANDOFF)/model.sdc
+	@cp $(RESULTS)/final.gds $(HANDOFF)/$(TOP).gds
+	@cp $(RESULTS)/final.v $(HANDOFF)/$(TOP).v
+	@cp $(RESULTS)/final.spef $(HANDOFF)/$(TOP).spef
+	@ls $(HANDOFF)
+
 picture: $(RESULTS)/5_place.odb
 	@mkdir -p $(dir $(PICTURE))
 	FLOW_TOP=$(TOP) PICTURE_DEF=$(LAST_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER_RUN) flow/picture.tcl
 
 early: $(RESULTS)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --early $(RESULTS)/5_place.def
+
+# The whole sign-off of the final layout, and the project's own checks beside it
+SIGNOFF_OUT ?= build/signoff/$(notdir $(FLOW_BUILD))
+SIGNOFF_JOBS ?= 8
+signoff: $(RESULTS)/final.gds
+	$(MAKE) check-slvt check-outline check-clocks
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # Continuous integration, as .ci/run calls it
 ci:
@@ -161,3 +221,6 @@ versions:
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# Own checks of the RTL and the final netlist
+include checks/checks.mk

@@ -23,9 +23,30 @@ step() {
     fi
 }
 
-# A step that must fail: the check has to reject its bad input
+# A step that must fail, and for the reason given: the check has to reject its bad input
 rejects() {
-    ! "$@"
+    local reason=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "rejects: passed where it should fail with '$reason'"
+        return 1
+    fi
+    echo "$output"
+    if ! grep -qF -- "$reason" <<< "$output"; then
+        echo "rejects: failed, but not with '$reason'"
+        return 1
+    fi
+}
+
+# The flow on a bad input, in a build folder of its own
+fault_flow() {
+    local name=$1
+    local target=$2
+    shift 2
+    rm -rf "build/ci/faults/$name"
+    make "$target" FLOW_BUILD="build/ci/faults/$name" "$@"
 }
 
 signoff_only() {
@@ -37,7 +58,28 @@ signoff_only() {
 step function signoff_only lock,design,bench,mutants build/signoff/ci_function
 step flow make place
 step floorplan make check-floorplan
-step floorplan_rejects_bad_settings rejects make check-floorplan CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl
+step floorplan_rejects_bad_settings rejects "FAIL settings_utilization" make check-floorplan CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl
+step outline make check-outline
+step outline_rejects_square_die rejects "FAIL outline_aspect" make check-outline CHECK_EDIT=tests/faults/outline_square.tcl
+step slvt make check-slvt
+step slvt_rejects_heavy_netlist rejects "FAIL tests/cases/slvt_heavy.v" tclsh checks/slvt.tcl tests/cases/slvt_heavy.v
+
+# The flow must stop on each kind of bad input
+step flow_rejects_missing_port rejects "a constraint fails or names what the design lacks" \
+    fault_flow sdc_missing_port floorplan SDC_FUNC=tests/faults/sdc_missing_port.sdc
+step flow_rejects_unconstrained_output rejects "1 output port missing set_output_delay" \
+    fault_flow sdc_unconstrained_output place SDC_FUNC=tests/faults/sdc_unconstrained_output.sdc
+step flow_rejects_macro_outside rejects "lies outside the core" \
+    fault_flow macro_outside floorplan POST_FLOORPLAN_TCL=tests/faults/macro_outside.tcl
+step flow_rejects_macro_off_grid rejects "macro grid" \
+    fault_flow macro_off_grid floorplan POST_FLOORPLAN_TCL=tests/faults/macro_off_grid.tcl
+step flow_rejects_macro_overlap rejects "overlap" \
+    fault_flow macro_overlap floorplan POST_FLOORPLAN_TCL=tests/faults/macro_overlap.tcl
+step flow_rejects_macro_rotated rejects "is turned to R90" \
+    fault_flow macro_rotated floorplan POST_FLOORPLAN_TCL=tests/faults/macro_rotated.tcl
+step flow_rejects_open_supply rejects "is not connected" \
+    fault_flow supply_open place POST_PLACE_TCL=tests/faults/supply_open.tcl
+
 step equivalence make equiv
 step early make early
 

@@ -89,6 +89,23 @@ foreach bank $banks {
     if {$y % round($bank_grid_y * $dbu) != 0 || $x % round($bank_grid_x * $dbu) != 0} { lappend off_grid [$bank getName] }
     if {[$bank getBBox] ne "" && abs([um [[$bank getBBox] yMax]] - $core_top) < 1e-3} { incr north_row }
 }
+set outside {}
+set overlapping {}
+foreach bank $banks {
+    set box [$bank getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend outside [$bank getName]
+    }
+    foreach other $banks {
+        set other_box [$other getBBox]
+        if {$other ne $bank && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend overlapping [$bank getName]
+        }
+    }
+}
+judge bank_inside [expr {![llength $outside]}] [expr {[llength $outside] ? "outside the core: [join $outside {, }]" : "all inside the core"}]
+judge bank_overlap [expr {![llength $overlapping]}] [expr {[llength $overlapping] ? "overlapping: [join $overlapping {, }]" : "no two overlap"}]
 judge bank_orientation [expr {![llength $bad_orientation]}] [expr {[llength $bad_orientation] ? [join $bad_orientation ", "] : "all R0 or MY, none turned by 90 degrees"}]
 judge bank_grid [expr {![llength $off_grid]}] [expr {[llength $off_grid] ? "off the M4 track grid: [join $off_grid {, }]" : "origins on the M4 track and placement grid"}]
 judge bank_north [expr {$north_row == ($depth + 1) / 2}] "$north_row banks flush with the core's north edge"

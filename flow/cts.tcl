@@ -1,4 +1,4 @@
-# Clock tree: register tree first, then the banks on an early branch, then timing repair
+# Clock tree: register tree first, then the banks on a branch of their own, then timing repair
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
@@ -6,8 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Bank clock pins off the net
-# The tree builder would put the banks on a tree of their own and clock them well before
-# the registers, so they are hung on the register tree once it is built.
+# The tree builder would put the banks on a macro tree and clock them well before the
+# registers, so their branch is built by hand once the register tree stands.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $bank_master} {
@@ -21,64 +21,18 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Early branch for the banks
+# Bank branch
 # The banks are clocked about bank_clock_advance before the mean of the core registers, so
 # that their 50 ps hold is met without strings of delay cells. Their own paths are short and
 # pay for it in setup.
-proc arrival {pin} {
-    with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
-}
-set latencies {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    set time [arrival $pin]
-    if {$time ne ""} { lappend latencies $time }
-}
-set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-set target [expr {$register_latency - $bank_clock_advance}]
-puts [format "Clock: mean register latency %.1f ps, bank target %.1f ps" $register_latency $target]
+puts [format "Clock: mean register latency %.1f ps at %s" [register_latency [lindex $corners 0]] [lindex $corners 0]]
 
 # Each bank gets a buffer at its clock pin, and each bank group a buffer that drives these,
-# fed from an early net of the ungated tree; a gated branch would stop the banks. Of the
-# early nets nearest to the group, the one that brings its banks closest to the target is
-# kept, by timing each.
-proc ungated {inst} {
-    while {1} {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
-        set net [[$inst findITerm A] getNet]
-        if {[llength [$net getBTerms]]} { return 1 }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return 0 }
-        set inst $driver
-    }
-}
-set branches {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {![string match BUF* [[$driver getMaster] getName]] || ![ungated $driver]} continue
-        set time [arrival [sta::db_to_sta_pin $iterm]]
-        if {$time eq "" || $time > $target - $bank_branch_lead} continue
-        lassign [$driver getLocation] x y
-        lappend branches [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-}
-if {![llength $branches]} { error "Clock: no early buffer of the ungated register tree was found" }
-
-# A buffer at each bank's clock pin, and one for each group in the middle of these
+# fed from a trunk buffer of their own beside the clock pin. On the root net of the tree
+# their wires would slow every register by some 20 ps, and a gated branch would stop them.
 proc add_buffer {master name x y output} {
-    set buffer [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block $name]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach pin $output { $pin connect $net }
@@ -100,7 +54,7 @@ dict for {group members} $groups {
         set box [[$inst findITerm clk] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set leaf [add_buffer [[ord::get_db] findMaster $bank_clock_leaf] "bank_clock_leaf_$bank_count" $x $y [list [$inst findITerm clk]]]
+        set leaf [add_buffer $bank_clock_leaf "bank_clock_leaf_$bank_count" $x $y [list [$inst findITerm clk]]]
         lappend inputs [$leaf findITerm A]
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
@@ -108,42 +62,21 @@ dict for {group members} $groups {
     }
     set centre_x [expr {$sum_x / [llength $members]}]
     set centre_y [expr {$sum_y / [llength $members]}]
-    set buffer [add_buffer [[ord::get_db] findMaster $bank_clock_buffer] "bank_clock_group_$group" $centre_x $centre_y $inputs]
-    lappend group_buffers [list $buffer $members $centre_x $centre_y]
+    lappend group_buffers [add_buffer $bank_clock_buffer "bank_clock_group_$group" $centre_x $centre_y $inputs] $members
 }
+set clock_port [$block findBTerm clk]
+set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set trunk [add_buffer $bank_clock_buffer bank_clock_trunk [expr {[$port_box xMin] / double($dbu)}] \
+    [expr {[[$block getCoreArea] yMax] / double($dbu)}] [lmap {buffer members} $group_buffers { $buffer findITerm A }]]
+[$trunk findITerm A] connect [$clock_port getNet]
 global_connect
 detailed_placement
 
-# Feed of each group, chosen by timing the nearest early nets
-proc group_arrival {members} {
-    set sum 0.0
-    foreach inst $members {
-        set sum [expr {$sum + [arrival [sta::db_to_sta_pin [$inst findITerm clk]]]}]
-    }
-    expr {$sum / [llength $members]}
-}
-foreach entry $group_buffers {
-    lassign $entry buffer members centre_x centre_y
-    set near {}
-    foreach branch $branches {
-        lassign $branch net x y
-        lappend near [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $net]
-    }
-    set input [$buffer findITerm A]
-    set best ""
-    foreach candidate [lrange [lsort -real -index 0 $near] 0 [expr {$bank_branch_trials - 1}]] {
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [lindex $candidate 1]
-        estimate_parasitics -placement
-        set time [group_arrival $members]
-        if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
-            set best [list [lindex $candidate 1] $time]
-        }
-    }
-    $input disconnect
-    $input connect [lindex $best 0]
-    puts [format "Clock: %s on %s, banks at %.1f ps" [$buffer getName] [[lindex $best 0] getName] [lindex $best 1]]
-}
+# Size of each group's buffer
+# The trunk brings the banks well ahead of the target, and the size of each group's buffer
+# sets how far.
+tune_bank_clock Clock {estimate_parasitics -placement}
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 
@@ -154,8 +87,17 @@ read_sdc $sdc_file
 # Timing repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
+
+# Repair moves the registers' mean arrival by a few ps, so the banks follow it.
+estimate_parasitics -placement
+if {[tune_bank_clock Clock {estimate_parasitics -placement}]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -15,7 +15,8 @@ report_worst_slack -min -digits 1 >> $reports/eco_before.rpt
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+tune_bank_clock ECO {}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $setup_margin
 foreach change $changes {
     puts "ECO: $change"

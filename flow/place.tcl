@@ -85,29 +85,3 @@ report_worst_slack -max -digits 1 > $reports/place_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/place_summary.rpt
 report_tns -digits 1 >> $reports/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $reports/place_constraints.rpt
-set constraint_report [open $reports/place_constraints.rpt]
-set constraint_faults [string trim [read $constraint_report]]
-close $constraint_report
-if {$constraint_faults ne ""} { error "Place: the constraints leave faults, see $reports/place_constraints.rpt" }
-
-# Supplies: every cell pin of a supply must be on its net
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr unconnected
-        }
-    }
-}
-if {$unconnected} { error "Place: $unconnected supply pins are not connected" }
-write_def $::env(FLOW_DEF)
-
-# Netlist for the equivalence check, without taps
-set physical {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
-        lappend physical [[$inst getMaster] getName]
-    }
-}
-write_verilog -remove_cells [lsort -unique $physical] [file rootname $::env(FLOW_DEF)].v

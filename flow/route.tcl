@@ -6,11 +6,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Global route, and repair on its wires
-global_route -congestion_report_file $reports/route_congestion.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
+tune_bank_clock Route {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 

@@ -135,7 +135,54 @@ proc stitch {chain flops domain} {
     puts [format "Scan: chain %d, %d flops, from %s to %s" $chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 
-set ordered [serpentine $core_flops]
+# Chains by clock gate
+# Flops behind one clock gate share a branch of the tree, and the tree balances branches
+# only coarsely, so a shift path between two branches misses hold by up to 50 ps. Each
+# gate's flops are therefore stitched in one run, by location, and the runs follow one
+# another from the nearest end, so a chain changes branch only where a run ends.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "Scan: no clock gate or clock port found behind [$inst getName]"
+}
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+set runs {}
+foreach inst $core_flops {
+    dict lappend runs [clock_gate_of $inst] $inst
+}
+puts "Scan: [dict size $runs] clock gate runs on $scan_clock_core"
+set runs [lmap {gate flops} $runs { serpentine $flops }]
+set ordered {}
+set here [lindex [lindex $runs 0] 0]
+while {[llength $runs]} {
+    set best ""
+    set index 0
+    foreach run $runs {
+        foreach candidate [list $run [lreverse $run]] {
+            set gap [distance $here [lindex $candidate 0]]
+            if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $index $candidate] }
+        }
+        incr index
+    }
+    lassign $best gap index run
+    lappend ordered {*}$run
+    set here [lindex $run end]
+    set runs [lreplace $runs $index $index]
+}
+
 set per_chain [expr {int(ceil([llength $ordered] / double($scan_core_chains)))}]
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
     stitch $chain [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] $core_flops

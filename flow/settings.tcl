@@ -84,11 +84,14 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
 set bank_clock_advance 70
+set bank_clock_window {60 80}
+set bank_clock_tolerance 4
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set bank_clock_leaf BUFx6f_ASAP7_75t_L
-set bank_branch_lead 40
-set bank_branch_trials 8
 set hold_margin 5
+# The router's own options for hold repair, if any, come from the tool hooks.
+set hold_repair_options {}
 set setup_margin 0
 
 # Routing and final

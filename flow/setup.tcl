@@ -39,12 +39,33 @@ set clock_tree_built [expr {$stage in {route eco final}}]
 set sdc_file $::env(FLOW_SDC)
 read_sdc $sdc_file
 
+source [file join $flow_dir bank_clock.tcl]
+
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
 
-if {[catch {source [file join $flow_dir $stage.tcl]} message]} {
+# The stage, then hand edits named by make's POST_<STAGE>_TCL, then the checks
+if {[catch {
+    source [file join $flow_dir $stage.tcl]
+    if {[info exists ::env(FLOW_POST_TCL)] && $::env(FLOW_POST_TCL) ne ""} {
+        source $::env(FLOW_POST_TCL)
+    }
+    source [file join $flow_dir verify.tcl]
+} message]} {
     puts stderr $::errorInfo
     exit 1
+}
+
+# The placed design for the early sign-off run and the equivalence check, without taps
+if {$stage eq "place"} {
+    write_def $::env(FLOW_DEF)
+    set physical {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical [[$inst getMaster] getName]
+        }
+    }
+    write_verilog -remove_cells [lsort -unique $physical] [file rootname $::env(FLOW_DEF)].v
 }
 write_db $::env(FLOW_OUT)

@@ -1,0 +1,83 @@
+# Insertion delay and skew of the register tree and the bank branch of a routed DEF with
+# its parasitics, at one corner of the flow (CHECK_CORNER). Fails when a register or bank
+# has no clock arrival, or when a bank group lies outside the bank clock window at the slow
+# corner or is not ahead of the registers at another.
+
+set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+source [file join $flow_dir settings.tcl]
+source [file join $flow_dir bank_clock.tcl]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+# OpenROAD prints report_arrival instead of returning it. With one corner in the session
+# the clock pin's own arrival properties give the same times.
+set corner $::env(CHECK_CORNER)
+if {$corner ni $corners} { error "Clock check: $corner is not a corner of the flow ($corners)" }
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
+proc clock_arrival {pin corner} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} { return "" }
+    expr {($early + $late) / 2.0}
+}
+read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+read_spef $::env(CHECK_SPEF)
+set clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+
+set failed 0
+proc judge {name ok detail} {
+    puts "[expr {$ok ? {PASS} : {FAIL}}] $name: $detail"
+    if {!$ok} { incr ::failed }
+}
+
+set registers [register_clock_pins]
+set banks [bank_clock_pins]
+set bank_count [llength [concat {*}[dict values $banks]]]
+judge clock_sinks [expr {[llength $registers] > 0 && $bank_count > 0}] "[llength $registers] register clock pins and $bank_count banks on clk"
+
+set table [list [format "%-6s %-28s %8s %8s %8s %8s" corner branch min mean max spread]]
+foreach corner [list $corner] {
+    set times {}
+    set missing 0
+    foreach pin $registers {
+        set time [clock_arrival $pin $corner]
+        if {$time eq ""} { incr missing } else { lappend times $time }
+    }
+    judge register_arrival/$corner [expr {$missing == 0 && [llength $times]}] "$missing of [llength $registers] register clock pins without an arrival"
+    if {![llength $times]} continue
+    set times [lsort -real $times]
+    set registers_mean [mean $times]
+    lappend table [format "%-6s %-28s %8.1f %8.1f %8.1f %8.1f" $corner "register tree" \
+        [lindex $times 0] $registers_mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    dict for {group pins} $banks {
+        set bank_times [lsort -real [lmap pin $pins { clock_arrival $pin $corner }]]
+        if {[llength $bank_times] != [llength $pins] || [lsearch $bank_times {}] >= 0} {
+            judge bank_arrival/$corner/$group 0 "a bank of group $group has no clock arrival"
+            continue
+        }
+        set advance [expr {$registers_mean - [mean $bank_times]}]
+        lappend table [format "%-6s %-28s %8.1f %8.1f %8.1f %8.1f  %.1f ps ahead" $corner "bank group $group" \
+            [lindex $bank_times 0] [mean $bank_times] [lindex $bank_times end] \
+            [expr {[lindex $bank_times end] - [lindex $bank_times 0]}] $advance]
+        if {$corner eq [lindex $corners 0]} {
+            lassign $bank_clock_window least most
+            judge bank_advance/$corner/$group [expr {$advance >= $least && $advance <= $most}] \
+                [format "%.1f ps ahead of the registers, window %s to %s ps" $advance $least $most]
+        } else {
+            judge bank_ahead/$corner/$group [expr {$advance > 0}] [format "%.1f ps ahead of the registers" $advance]
+        }
+    }
+}
+puts "Clock arrivals in ps, mean of early and late:"
+foreach line $table {
+    puts "  $line"
+}
+puts "clock tree check: $failed failed"
+exit [expr {$failed ? 1 : 0}]
