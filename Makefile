@@ -196,6 +196,7 @@ handoff: $(RESULTS)/final.gds
 	@cp $(RESULTS)/final.gds $(HANDOFF)/$(TOP).gds
 	@cp $(RESULTS)/final.v $(HANDOFF)/$(TOP).v
 	@cp $(RESULTS)/final.spef $(HANDOFF)/$(TOP).spef
+	@cp $(RESULTS)/bumps.csv $(HANDOFF)/bumps.csv
 	@ls $(HANDOFF)
 
 picture: $(RESULTS)/5_place.odb
@@ -209,7 +210,7 @@ early: $(RESULTS)/5_place.odb
 SIGNOFF_OUT ?= build/signoff/$(notdir $(FLOW_BUILD))
 SIGNOFF_JOBS ?= 8
 signoff: $(RESULTS)/final.gds
-	$(MAKE) check-slvt check-outline check-clocks
+	$(MAKE) check-slvt check-outline check-clocks xcheck scan-flush ir
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # Continuous integration, as .ci/run calls it

@@ -80,6 +80,8 @@ step flow_rejects_macro_rotated rejects "is turned to R90" \
 step flow_rejects_open_supply rejects "is not connected" \
     fault_flow supply_open place POST_PLACE_TCL=tests/faults/supply_open.tcl
 
+step reset_xcheck make xcheck
+step reset_xcheck_rejects_inverted_sync make xcheck-rejects
 step equivalence make equiv
 step early make early
 
