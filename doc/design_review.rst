@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work began, from the requirements and the
+plan alone, by reviewers who had no part in writing it. Each row below is a
+case that failed on the plan as first written, with its severity, the fix that
+the design now carries, and the test or run that shows it. A second reading of
+the plan added the rows S1 to S3. Test names are the testbench runs
+(``+test=NAME``) and the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Events on rows 20 and 10, an idle slot, then row 10 again. Forward
+       selects that point at issue slots take the stale result of row 20 and
+       write it into row 10.
+     - blocker
+     - Tags belong to the last two issued events. The result register and its
+       held copy load together only when the update stage holds an event.
+     - ``directed`` (gaps of 0 to 3 slots), ``random`` (30% to 70% valid duty over four rows)
+   * - R2
+     - A stage between read and write moves the write to edge 9, so a fourth
+       event on the same row reads before the first one's write and misses it.
+     - major
+     - No stage between the read and the write. Spare stages go before the
+       read or after the result register.
+     - ``directed`` (A, B, C, D), RTL assertion on reads of a row with a
+       pending write
+   * - R3
+     - With only a read address register, the write of row 10 lands at the
+       address of a later read. With write registers the write meets a read.
+     - major
+     - The address register beside each bank group loads on every edge, read
+       rows on odd and write rows on even edges. Write data come straight from
+       the result register.
+     - RTL assertions in the bank wrapper, ``random`` (four rows at full
+       rate with read-back)
+   * - R4
+     - A zero-count load or a zero-quantity add at a new price inserts an empty
+       level between held ones, and the row is no longer sorted.
+     - minor
+     - Such an update changes nothing and is counted as a miss.
+     - ``directed`` (rows of three, eight and 14 levels)
+   * - R5
+     - A counter behind a clock gate enabled only by its increment never sees
+       its synchronous reset.
+     - major
+     - Every clock gate in front of flops with a reset also enables on that
+       domain's reset.
+     - ``resets`` (every counter in the first access after a reset), the
+       four-state reset simulation (``make xcheck``)
+   * - R6
+     - The APB side decided ``pslverr`` from a late copy of the core's reset,
+       so a short core reset could answer an error while the write took place.
+     - major
+     - The copy resets to "in reset" and ``pready`` waits for it to refill.
+       ``pslverr`` is decided before the request is raised, and a raised
+       request always waits for its acknowledge. Writes are idempotent and each
+       reset lasts at least 80 ns.
+     - ``reset_sweep``, ``resets``
+   * - R7
+     - 4,100 adds saturate the count at 4,095, and 4,095 removes then delete a
+       level that still holds five orders.
+     - major
+     - A remove never takes the count below one while quantity remains.
+     - ``directed``
+   * - R8
+     - The bump rule leaves 83 to 97 um of the die's east end without a VDD
+       bump, and thin M8 straps gave 1.9% to 2.7% of drop before vias.
+     - major
+     - ``DEPTH`` and the die are settled before the grid. M8 straps at their
+       largest width are split unevenly by rail near the ends.
+     - ``make ir`` on the placed design at 1.0 and 1.25 times peak power
+   * - R9
+     - Forward selects registered straight from the port left about 400 ps of
+       logic after the 320 ps input delay.
+     - major
+     - The raw event is registered first. Lookups, tags and selects are
+       registered one edge later.
+     - Placed timing at SS from ``ev_data``
+   * - R10
+     - 0.12 um2 a cell understated the logic area, and with it the outline.
+     - minor
+     - The outline is derived from the synthesized netlist with scan flops
+       counted.
+     - Synthesis area report, the floorplan check in CI
+   * - S1
+     - After a drop and a delete the last position is empty. An add of the
+       dropped price refills it with the add's quantity, not the level's true
+       quantity, and a later promotion publishes the wrong figure.
+     - major
+     - The matching core sends a level load for its ``DEPTH``-th price after
+       any delete that leaves it ``DEPTH`` or more prices. Adds insert
+       normally.
+     - ``directed`` (drop 88, delete 100, load 88, delete 99 to 96), and the
+       stimulus source in every random run
+   * - S2
+     - A quantity saturated at its maximum reaches zero on the remove of one
+       order, deleting a level that still has live orders.
+     - major
+     - A saturated quantity stays at its maximum until a level load at its
+       price replaces or deletes it. The matching core sends that load.
+     - ``directed``
+   * - S3
+     - The result of the last event before a core reset is still in the result
+       register, and the first event on the same row after the reset forwards
+       it, so old levels come back.
+     - major
+     - Each forwarding tag has a valid bit, cleared by the core reset and set
+       on issue.
+     - ``resets`` (last two rows before the reset used first after it)

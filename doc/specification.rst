@@ -1,0 +1,526 @@
+Goldsinny-MBP specification
+===========================
+
+``mbp_slice`` is the market-by-price delta generator of one publish slice of
+the matching-engine chip. It keeps the books of 128 instruments, two sides
+each, and turns every order event from the matching core into at most two
+book deltas for the feed publisher. It is one flat block in ASAP7, clocked at
+1.25 GHz, with ``DEPTH`` banks of ``fakeram_256x64``. What is seen at its ports
+and registers is given in the interface specification, and this document
+describes how the block is built and sized.
+
+Book storage
+------------
+
+Each instrument side is one row of ``DEPTH`` words, one word in each bank, at
+row address ``{instrument, side}``. Bank ``i`` holds level ``i`` of all 256
+rows, so the level shift of an update only ever moves a word to the bank next
+to it. A word is ``{count[11:0], quantity[27:0], price[23:0]}`` and a level
+whose count is 0 is empty. Empty levels are written as all-zero words.
+
+The macros power up with random contents and no reset clears them. A 256-bit
+row-valid register, cleared by the core reset, stands in front of them, and a
+row whose bit is clear reads as empty. The bit is set when an event for its row
+is issued, not when the write lands, because forwarding covers an event that
+reads the row before the write. Every issued event writes its whole row back,
+changed or not.
+
+Pipeline
+--------
+
+One event is accepted every two cycles. A free-running phase bit splits the
+core clock into an accept phase and the other phase, and ``ev_ready`` is a
+register that is 1 only in the accept phase. Counting from the edge that
+accepts an event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 22 56
+
+   * - Edge
+     - Stage
+     - Place
+     - Work
+   * - 0
+     - ingress
+     - south strip
+     - Raw event registered
+   * - 1
+     - address
+     - bank channels
+     - Read address and enables registered beside each bank group. Row-valid
+       bit looked up and set. Tags compared with the last two issued events,
+       forward selects registered.
+   * - 2
+     - read
+     - banks
+     - Macros capture the read address
+   * - 3
+     - read data
+     - bank channels
+     - ``64 * DEPTH`` read bits registered beside the pins
+   * - 4
+     - row
+     - datapath
+     - Row registered at the rank array, empty if its row-valid bit was clear
+   * - 5
+     - rank
+     - datapath
+     - Forward select, ``DEPTH`` price compares, match and rank, and the new
+       quantity and count of every level registered
+   * - 6
+     - update
+     - datapath, channels
+     - Level shift, update select and window classification. Result row and
+       delta descriptors registered. Write address and enables registered
+       beside each bank group.
+   * - 7
+     - write
+     - banks, south strip
+     - Macros capture the write, with data straight from the result register.
+       First delta in the output register.
+   * - 8
+     - second delta
+     - south strip
+     -
+
+Reads reach the macros on even edges and writes on odd edges, so the
+single-port macros never see both in one cycle. The address register beside
+each bank group loads on every edge, read rows on odd edges and write rows on
+even edges. The channels hold no write data registers: a write captured at edge
+8 would meet the read of the event accepted at edge 6.
+
+Forwarding
+~~~~~~~~~~
+
+An event reads its row at edge 2, and the writes of the two events issued
+before it land at their own edge 7, which can be after that read. The rank
+stage therefore chooses among the row register, the result register (the last
+issued event) and a held copy of the result before it. The tags are those of
+the last two issued events, each with a valid bit that the core reset clears,
+so that no result from before a reset is ever forwarded. The result register
+and its held copy load together only when the update stage holds an event, so
+after any number of idle slots they still hold exactly what the last two events
+wrote.
+
+Update loop
+~~~~~~~~~~~
+
+The loop from the result register through the forward select, the compares
+and rank, the shift and the quantity update, back to the result register, has
+exactly the two cycles between events. Extra stages would only move it. To keep
+the second cycle short, the rank stage computes the new quantity and count of
+every level at once and the update stage only selects among them.
+
+Delta queue
+~~~~~~~~~~~
+
+Each event reserves two places in the delta queue when it is accepted and
+gives back those it does not use once it is classified at edge 6. Its first
+delta leaves the output register at edge 8 and its second at edge 9 when
+``dl_ready`` is 1. At full rate, with an event every two cycles and two deltas
+each, the reservations held just after an accepting edge ``t`` are those of
+the events accepted at ``t``, ``t-2``, ``t-4`` and ``t-6`` (two each) and one
+of the event accepted at ``t-8``, which is nine. The next decision, for the
+accept at ``t+2``, is registered at edge ``t+1`` once that last delta has
+left, and needs two free places on top of eight, so ten places are the least
+that never stop an event. The queue holds 12 deltas, counting the output
+register, which leaves two places for the registered ready.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.8 ns (``func``), 10 ns (``shift``)
+     - Everything but the APB side of the register crossing
+   * - ``pclk``
+     - 10 ns in both modes
+     - APB slave, ID register, the APB half of the crossing
+
+The clocks are asynchronous. Every flip-flop has a synchronous reset or none.
+``rst_n`` and ``presetn`` each pass through a reset synchronizer of their own
+clock (three stages on ``clk``, two on ``pclk``) before use.
+
+Register access crosses by a four-phase request and acknowledge handshake,
+with the address, write flag and data held stable on the APB side while the
+request is raised. The request reaches ``clk`` through three synchronizer
+stages and the acknowledge returns through two. The counters and CONTROL live
+on ``clk`` and a read returns a snapshot register that is loaded when the core
+serves the request. The APB side keeps a synchronized copy of the core's reset
+state that itself resets to "in reset", and ``pready`` stays low after
+``presetn`` until the copy has refilled.
+
+Each reset is held for at least 80 ns. A core reset must outlast the APB
+side's sampling of the acknowledge, so that a read answered just before the
+reset is captured before the core can serve the request again: that is two
+``pclk`` cycles for the acknowledge synchronizer and one for the capture, 30
+ns, plus the core's own three synchronizer stages. An APB reset must last
+until the core has seen the request fall and dropped its acknowledge, three
+``clk`` stages and one cycle after the two ``pclk`` stages of the reset
+synchronizer, about 25 ns. Both fit in 80 ns, eight ``pclk`` cycles, with a
+margin for the phase of the two clocks.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1, each
+domain shifts on its own clock, and no chain mixes domains: chains 0 to 7 are
+on ``clk`` and chain 8 on ``pclk``. Clock gates are ASAP7 ICG cells behind a
+wrapper, with ``scan_en`` on their test enable. They gate the wide registers
+by their stage-valid enables: the ingress, row, rank and result registers, the
+read registers beside the banks, the delta queue entries and the counters.
+Where a gated group holds flip-flops with a reset, the enable also includes
+that domain's reset. The bank wrappers hold the chip enable low while
+``scan_en`` is 1.
+
+Timing budgets
+--------------
+
+The event and delta buses abut the fabric and get 320 ps of input delay and
+360 ps of output delay. With 25 ps of setup uncertainty and 5% derates on
+cells and nets, an input path has about 440 ps inside the block, which is why
+the raw event is registered before any lookup. Every output on the delta bus
+and ``ev_ready`` comes straight from a register. APB ports have 4 ns each way
+at 10 ns with 300 ps of setup uncertainty.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. The memory
+macros have only a typical Liberty view, so they carry a 10% derate.
+
+Size and depth
+--------------
+
+The first synthesis of the full block at SS, with every register kept under
+its RTL name, gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DEPTH``
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - SLVT share
+   * - 12
+     - 20,192
+     - 6,825
+     - 11,553 (8,427 of banks)
+     - 5.7%
+   * - 14
+     - 22,322
+     - 7,565
+     - 13,312 (9,831 of banks)
+     - 6.8%
+
+The plan's 47,000 instances assumed a larger datapath than the RTL needs, and
+no logic is added to reach a size. Both counts are far below the plan, so the
+largest depth that the requirements accept comes nearest, and ``DEPTH`` is 14.
+Throughput does not depend on the depth, since every event reads and writes its
+whole row in parallel. The cell ceiling of the specification, 94,000, leaves
+room for the clock tree, scan and repair.
+
+Floorplan
+---------
+
+The data flows north from the pins and back. The event and delta buses enter
+on the long south edge, then comes a strip with the ingress register, the delta
+queue and the output register over their pins, then the datapath band with the
+rank array and the update network, and the banks along the north edge. The
+APB and scan pins sit on the north edge east of the banks, over the corner
+where the placer puts the register block, and ``clk`` and ``rst_n`` at the
+centre of that edge.
+
+The outline is derived from the synthesized netlist. Standard cells, with
+every flip-flop counted as its scan twin, and the banks are placed over the
+core at 52%. The die is a rectangle of 1.6:1 and the core is inset by 2.16 um,
+eight M4 track pitches, on every side so that banks flush with the core's top
+edge have their pins on track. At ``DEPTH`` 14 the cells take 4,232 um2 and
+the banks 9,831 um2, which gives a die of 214.272 x 133.920 um and a core of
+209.952 x 129.600 um at 51.7%. The RTL is not frozen yet, so this outline is
+re-derived by the floorplan stage whenever the netlist changes, and it will be
+fixed at RTL freeze.
+
+The banks stand in two rows. Each pair of columns faces a channel of 12 um: a
+mirrored (``MY``) column with its pins to the east, the channel, and an
+unrotated (``R0``) column with its pins to the west. The channel holds the
+address, enable and read registers of its four banks and opens south into the
+datapath band. Levels snake through the columns (south, north, north, south
+and so on), so that neighbouring levels always sit in neighbouring banks and
+the level shift only ever reaches the next bank. At ``DEPTH`` 14 there are
+seven columns and four channels, the last holding one pair of banks. Banks are
+never rotated by 90 degrees, because their pins are on M4. The floorplan stage
+finds banks and ports by query, and takes each bank's level from the numbers in
+its instance path, so a change of ``DEPTH`` moves everything without edits.
+
+The south edge carries 292 pins in the fabric's order, spread evenly on M5
+tracks: ``ev_valid``, ``ev_ready``, ``dl_valid``, ``dl_ready``, then
+``ev_data`` and ``dl_data`` byte by byte, bit 0 of each byte to the west, and
+the last four delta bytes at the east end. Rows are cut a halo of 2.16 um away
+from the banks and every row segment gets a tap, including the short rows
+beside the banks. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+Power grid
+----------
+
+The supply enters from the package bump array above the block. The grid
+spreads it sideways on wide M8 straps, carries it down through a mesh on M5 to
+M7 and reaches the cells on their M1 and M2 rails. The banks take it from M5
+straps over their M4 supply pins. Signals never use M8 or M9.
+
+Bumps
+~~~~~
+
+Bump sites lie on a 50 um grid whose first site is 25 um in from the southwest
+die corner on both axes. Columns alternate VDD and VSS from the west, starting
+with VDD. A bump belongs to the block when its centre lies inside the die. The
+bump is a package feature over the chip, so its 20 um pad may overhang the die
+edge, and the block's M9 straps under the part of the pad that lies on the die
+are still fed from it. The feed points of a bump are the M8 to M9 via arrays of
+its rail under that part of the pad.
+
+At ``DEPTH`` = 14 the die is 214.272 x 133.92 um and the core is inset by
+2.16 um on every side. That gives four columns of three bumps each, at
+y = 25, 75 and 125 um. The pads of the north row reach 1.08 um past the die
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column x (um)
+     - Rail
+     - Feed points per bump (south, middle, north)
+   * - 25
+     - VDD
+     - 14, 14, 7
+   * - 75
+     - VSS
+     - 35, 35, 28
+   * - 125
+     - VDD
+     - 35, 35, 28
+   * - 175
+     - VSS
+     - 14, 14, 7
+
+Each rail is fed at 133 points. The power grid stage writes the bump map
+(``bumps.csv``) and the feed points (``power_sources.toml``) beside its
+database, and ``make power-sources`` turns the feed points into sign-off's
+``power.sources``.
+
+Straps
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Placement
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - on the cell rails of every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - over the core, the two rails 0.072 apart
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - over the core, the two rails 0.096 apart
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - over the core, the two rails 0.96 apart
+   * - M8
+     - horizontal
+     - 2.0
+     - 3.0 (one rail a track)
+     - 43 tracks over the core, split by rail as below
+   * - M9
+     - vertical
+     - 2.0
+     - 3.0 (one rail a bundle)
+     - a bundle of seven straps, 20 um wide, under each bump column
+   * - M5 over banks
+     - vertical
+     - 0.12
+     - 2.7
+     - over the M4 supply pins of each bank
+
+M8 and M9 are drawn at 2 um, the widest that the technology allows. The DRC
+deck asks for 1 um between wires with an edge longer than 1 um, so narrower
+straps at a smaller spacing are not legal on these layers, and 2 um at 3 um
+pitch (67% of the layer) is the densest metal they can hold. The M9 bundle
+covers the pad, so every M8 track of the bump's rail under the pad meets seven
+via arrays. M9 only carries current along a column, so it is not drawn between
+the columns. The sideways spreading is left to M8.
+
+The M5 to M7 mesh covers about 6%, 12% and 19% of M5, M6 and M7, and the
+rest is left for signals. A 5.4 um pitch on M5 keeps the run along an M2 rail
+to the nearest via stack within 2.7 um. M7 straps are 0.544 um wide, the
+widest in the layer's width table, at twice that pitch. Each of them meets
+every M8 track of its rail and carries the current of a 10.8 um band down to
+M6. Vias above M6 use
+cut pitches of 0.08 um (V6, V7) and 0.114 um (V8), because the DRC deck needs
+more space between cuts than the grid generator leaves by default. Beside a column of its own a
+rail loses 3 to 4 mV on average in the vias, mesh and rails at 1.25 times the
+peak power.
+
+M8 split
+~~~~~~~~
+
+The bump columns leave each rail without a column at one end of the die. West
+of the first VSS column (x = 75 um) all VSS current comes from that column,
+up to 72.8 um away, while VDD has its column at x = 25 um and is at most 50 um
+from a column of its own. East of the last VDD column (x = 125 um) all VDD
+current comes from that column, up to 87.1 um away, while VSS is at most 50 um
+from a column. The M8 tracks are therefore split into three stretches. In the
+middle stretch they alternate between VDD and VSS. In an outer stretch the rail
+without a column gets the larger share of the tracks.
+
+The drop of a uniform load fed from one end grows with the square of the
+distance and falls with the share of tracks. We make the two rails of an outer
+stretch equal, which gives the share of the rail without a column as
+``L1^2 / (L1^2 + L2^2)``, where ``L1`` and ``L2`` are the longest distances of
+the two rails to a column of their own. The minority rail keeps part of the
+tracks that it holds in the middle stretch, spread evenly, so that these run on
+under the other rail's column. Where a track changes rail at a column, the
+column's rail runs across the whole bundle and the other rail stops 1 um short
+of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - x (um)
+     - Share by the rule
+     - VDD tracks
+     - VSS tracks
+   * - west
+     - 2.16 to 75
+     - 68% VSS
+     - 13
+     - 30
+   * - middle
+     - 75 to 125
+     - alternating
+     - 22
+     - 21
+   * - east
+     - 125 to 212.11
+     - 75% VDD
+     - 33
+     - 10
+
+The stretch boundaries lie at the bundle edges of the two columns. The split
+is computed from the die in the power grid stage, so a change of ``DEPTH``
+moves it without edits.
+
+Drop analysis
+~~~~~~~~~~~~~
+
+``make ir`` analyses the placed design. Each rail is solved on its own, with
+ideal supplies at the feed points of its bumps. The supply is 0.70 V, that of
+the typical corner. The loads are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power at peak
+     - Model
+   * - Banks
+     - 14 x 3 mW = 42 mW
+     - the specification's estimate of a bank accessed every cycle, drawn at
+       each macro
+   * - Logic
+     - 34 mW
+     - the planned peak of the standard cells, shared among the placed cells
+       by their area
+   * - Total
+     - 76 mW (95 mW at 1.25 times)
+     -
+
+Sheet resistances are 1.268, 0.832, 0.654, 0.487, 0.463, 0.380 and 0.401 ohm a
+square on M1 to M7. The technology has none for M8 and M9, so they take M7's
+0.401 ohm, as in sign-off's drop check. Cuts are 17.2 ohm (V1 to V3), 11.8 ohm
+(V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8). The drop is taken at the supply
+pin of every instance. The limit is the specification's 3% at 1.25 times the peak power
+and, since static drop scales with the load, 2.4% at the peak itself.
+
+The grid was sized once for 1.25 times the peak and is kept from here on. We
+aimed at 2.5% at most there, half a point under the limit, because sign-off's
+own drop check follows at the workload's power, with the simulated power of
+the final netlist in place of these estimates.
+
+Results
+~~~~~~~
+
+Placed design at ``DEPTH`` = 14, from ``make ir`` on the placement of run r03
+(Runs, table of the runs).
+The bank power is an estimate without a power view, so these figures are
+estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power
+     - Worst drop
+     - Share of 0.70 V
+     - Limit
+     - At (x, y) in um
+   * - VDD
+     - 1.0 x peak, 76 mW
+     - 8.09 mV
+     - 1.16%
+     - 2.40%
+     - (74.8, 26.7)
+   * - VSS
+     - 1.0 x peak, 76 mW
+     - 11.49 mV
+     - 1.64%
+     - 2.40%
+     - (130.2, 5.4)
+   * - VDD
+     - 1.25 x peak, 95 mW
+     - 10.11 mV
+     - 1.44%
+     - 3.00%
+     - (74.8, 26.7)
+   * - VSS
+     - 1.25 x peak, 95 mW
+     - 14.36 mV
+     - 2.05%
+     - 3.00%
+     - (130.2, 5.4)
+
+VSS is the worse rail, at 2.05%, 0.95 points under the limit. The worst point
+of each rail lies in the south strip half-way between two columns of its own,
+under a column of the other rail. There the drop comes almost entirely from
+the logic. With the logic at 150 mW (``IR_LOGIC_MW=150`` on the same
+command) the VSS drop at the same point is 49.65 mV at 1.0 times the peak, which gives 0.33 mV for each mW of logic and 0.3 mV from
+the banks. At the workload's power the logic may therefore draw about 50 mW,
+1.45 times the estimate, before the VSS drop reaches 2.4%.
+
+The check fails when a rail passes its limit, when a bump of the map has no
+feed point under its pad, and when the bump map, the placed DEF or the
+solver's output cannot be read.
+
+Sign-off's own drop check (run r05) reads 2.07% on VDD and 2.72% on VSS at
+the workload's power, against 2.4%. Its power is 105.1 mW, of which 91.3 mW is
+in the banks: each bank counts the 3.5 mW that the kit's Liberty gives its
+clock pin at 1.25 GHz and, on top of that, the specification's 3 mW estimate.
+With the banks at 3 mW each, as the requirements take them, the workload would
+draw about 63 mW, below the 76 mW of this analysis. The item stays open until
+the bank power is counted once.
