@@ -1,0 +1,95 @@
+Runs
+====
+
+Every run below is ``make gds DEPTH=14`` from the state named, at 6 threads, and the
+figures are the flow's own final report on extracted parasitics (SS for setup, SS and FF
+for hold) unless a sign-off run is named. Overflow is that of global routing, which fails
+on any overflow it cannot clear. DRC is the router's count after the ECO round. Area is
+the standard cell area without fill, taps and banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 7 8 6 8 8 5 9 9 10
+
+   * - Run
+     - From
+     - Stage
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Hold cells
+     - Record
+   * - r01
+     - commit 0d33fff
+     - GDS
+     - +27.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 5,069.5
+     - 6,581
+     - ``r01_depth14_baseline.rst``
+   * - r02
+     - r01, chains by clock gate, bank trunk
+     - GDS
+     - +30.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 4,656.3
+     - 1,992
+     - ``r02_chains_by_clock_gate.rst``
+   * - r03
+     - r02, hold repair without padding
+     - GDS
+     - +28.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,542.0
+     - 619
+     - ``r03_hold_missed_only.rst``
+   * - r03, sign-off
+     - the r03 layout
+     - timing groups
+     - +34.1
+     - 0
+     - +3.4
+     -
+     -
+     - 4,542.0
+     - 619
+     - ``r03_hold_missed_only.rst``
+   * - r04
+     - r03, bad inputs
+     - as each case stops
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r04_bad_inputs.rst``
+   * - r05
+     - r03 with the GDS merge mended
+     - whole sign-off
+     - +34.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 4,542.0
+     - 619
+     - ``r05_signoff.rst``
+
+Every run placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
+209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
+which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them
+SLVT (6.7%).
