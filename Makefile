@@ -159,9 +159,9 @@ check-floorplan: $(RESULTS)/5_place.odb
 check-slvt: $(RESULTS)/1_synth.v
 	tclsh checks/slvt.tcl $(RESULTS)/1_synth.v $(wildcard $(RESULTS)/final.v)
 
-# Outline and starting utilization, on the last DEF
+# Outline and starting utilization, on the placed DEF
 check-outline: $(RESULTS)/5_place.odb
-	FLOW_TOP=$(TOP) CHECK_DEF=$(LAST_DEF) CHECK_NETLIST=$(RESULTS)/1_synth.v CHECK_EDIT=$(CHECK_EDIT) $(VIEWER_RUN) checks/outline.tcl
+	FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/5_place.def CHECK_NETLIST=$(RESULTS)/1_synth.v CHECK_EDIT=$(CHECK_EDIT) $(VIEWER_RUN) checks/outline.tcl
 
 # Insertion delay and skew of the register tree and the bank branch, one corner a session
 CLOCK_CORNERS := SS FF

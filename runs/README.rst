@@ -84,7 +84,7 @@ the standard cell area without fill, taps and banks.
      - 0
      - +3.4
      - 0
-     - 0
+     - 0 (deck: 204)
      - 4,542.0
      - 619
      - ``r05_signoff.rst``
