@@ -55,7 +55,7 @@ signoff_only() {
     signoff run signoff/mbp_slice.toml --only "$groups" --out "$out" -j 8
 }
 
-step function signoff_only lock,design,bench,mutants build/signoff/ci_function
+step function signoff_only lock,design,bench,coverage,mutants build/signoff/ci_function
 step flow make place
 step floorplan make check-floorplan
 step floorplan_rejects_bad_settings rejects "FAIL settings_utilization" make check-floorplan CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl

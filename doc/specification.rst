@@ -188,7 +188,9 @@ and ``ev_ready`` comes straight from a register. APB ports have 4 ns each way
 at 10 ns with 300 ps of setup uncertainty.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. The memory
-macros have only a typical Liberty view, so they carry a 10% derate.
+macros have only a typical Liberty view, so they carry a 10% derate. The
+block is flat, one level with no hardened partition inside, so its own timing
+is also the flat timing across the hierarchy.
 
 Size and depth
 --------------
@@ -239,9 +241,7 @@ core at 52%. The die is a rectangle of 1.6:1 and the core is inset by 2.16 um,
 eight M4 track pitches, on every side so that banks flush with the core's top
 edge have their pins on track. At ``DEPTH`` 14 the cells take 4,232 um2 and
 the banks 9,831 um2, which gives a die of 214.272 x 133.920 um and a core of
-209.952 x 129.600 um at 51.7%. The RTL is not frozen yet, so this outline is
-re-derived by the floorplan stage whenever the netlist changes, and it will be
-fixed at RTL freeze.
+209.952 x 129.600 um at 51.7%.
 
 The banks stand in two rows. Each pair of columns faces a channel of 12 um: a
 mirrored (``MY``) column with its pins to the east, the channel, and an
@@ -524,3 +524,36 @@ clock pin at 1.25 GHz and, on top of that, the specification's 3 mW estimate.
 With the banks at 3 mW each, as the requirements take them, the workload would
 draw about 63 mW, below the 76 mW of this analysis. The item stays open until
 the bank power is counted once.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cf1b106, with ``DEPTH`` 14. The whole sign-off of its
+layout (run r05) found no fault that needs an RTL change: its two open items
+are the counting of the banks' power and the spacing of wires at the banks'
+pins. From here on an RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI.
+
+The outline is fixed with the freeze. The frozen netlist has 22,322 cells,
+whose area with every flip-flop counted as its scan twin is 4,232 um2, and the
+14 banks take 9,831 um2. At 52% that needs 27,045 um2 of core. With the core
+inset by 2.16 um on every side and a die of 1.6:1, the height is rounded to a
+whole number of eight-row groups (2.16 um each), which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 214.272
+     - 133.920
+     - 28,695
+   * - Core
+     - 209.952
+     - 129.600
+     - 27,210
+
+The starting utilization is then 51.7%.

@@ -22,6 +22,7 @@ where a row names another source.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +34.1 ps | sign-off r05, `func` at SS |
+| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r05 |
 | Hold | SS and FF | +3.4 ps (FF), +21.0 ps (SS) | sign-off r05 |
 | Scan shift | 100 MHz | setup +626 ps, hold +3.4 ps | sign-off r05, `shift` |
 | Egress | at least 200 Gb/s | 200.00 Gb/s | testbench workload run |
@@ -53,8 +54,10 @@ checks stand in `signoff/pending` with their figures:
   wires end on bank signal pins that the bank's own LEF draws 24 nm from an M4
   supply strip. The router's checker finds no fault there.
 
-Not done yet: RTL freeze and the fixed outline, coverage in CI, and the IR maps
-in the hand-off folder (`make ir` writes them beside the flow's build). The
+The RTL is frozen at commit cf1b106, with the outline fixed at a die of
+214.272 x 133.920 um and a core of 209.952 x 129.600 um (specification, section
+RTL freeze). The IR maps are written by `make ir` beside the flow's build and
+are not yet copied into the hand-off folder. The
 east quarter of the die holds little logic, since the placer packs the
 datapath under the banks.
 
