@@ -67,3 +67,16 @@ Not run
 
 The deck checked 62 of the die's 308 windows, so the count of M4.S.2 markers over the
 whole die is not known.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit b04840e, with an empty home folder, rebuilt
+the flow from synthesis and ran the project's own checks (SLVT share, outline, clock
+tree, four-state reset check, scan flush, static drop) and the sign-off command. All own
+checks passed, and the verdict was the same, within the record's tolerance::
+
+    OPEN  ir           1 of 2 items passed, 1233 s
+    OPEN  drc          3 of 4 items passed, 1614 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN mbp_slice (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, levels, faults
