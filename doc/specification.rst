@@ -221,8 +221,11 @@ The plan's 47,000 instances assumed a larger datapath than the RTL needs, and
 no logic is added to reach a size. Both counts are far below the plan, so the
 largest depth that the requirements accept comes nearest, and ``DEPTH`` is 14.
 Throughput does not depend on the depth, since every event reads and writes its
-whole row in parallel. The cell ceiling of the specification, 94,000, leaves
-room for the clock tree, scan and repair.
+whole row in parallel. With the depth chosen, the planned size became twice
+the 22,308 cells of the first synthesis at ``DEPTH`` 14, since synthesis settings
+alone move the count by half, and the specification's cell limit is 45,000.
+That leaves room for the clock tree, scan and repair, which took the routed
+design of run r05 to 25,377 cells.
 
 Floorplan
 ---------

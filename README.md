@@ -27,9 +27,9 @@ where a row names another source.
 | Scan shift | 100 MHz | setup +626 ps, hold +3.4 ps | sign-off r05, `shift` |
 | Egress | at least 200 Gb/s | 200.00 Gb/s | testbench workload run |
 | Event to first delta | at most 9 cycles | 7 cycles | every testbench run without back-pressure |
-| Cells | at most 94,000 | 25,377 placed (22,308 synthesized) | sign-off r05 |
+| Cells | at most 45,000 | 25,377 placed (22,308 synthesized) | sign-off r05 |
 | SLVT share | at most 35% of cells | 6.7% of the final netlist | `make check-slvt` |
-| Outline | rectangle 1.6:1, 52% at the start | 214.272 x 133.920 um, 1.6000:1, 51.7% | `make check-outline` |
+| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | `make check-outline` |
 | Port register skew | ASAP7: 5% or 30 ps | 7.4 ps | sign-off r05 |
 | Clock | tree built, slew at most 60 ps | 232 ps insertion at SS, 21.6 ps skew | sign-off r05 |
 | Bank clock advance | 60 to 80 ps ahead of the registers | 66.6 to 76.0 ps | flow stage check, run r02 |
