@@ -74,6 +74,12 @@ estimate_parasitics -placement
 
 # Slew, capacitance and fanout, which also builds the scan enable tree
 repair_design
+
+# Setup repair at ideal clocks
+# repair_design sizes only for slew, capacitance and fanout, so a gate that synthesis sized
+# for a short net kept its size once placement stretched that net. The placed slack then
+# read 75 ps worse than the routed one, which the tree stage's repair recovered.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
