@@ -85,17 +85,15 @@ set clock_tree_built 1
 read_sdc $sdc_file
 
 # Timing repair
+# Hold is repaired once, on global-route wires in the route stage. Repaired here on
+# placement estimates as well, the ev_data inputs kept a buffer more than routing needed.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 
 # Repair moves the registers' mean arrival by a few ps, so the banks follow it.
 estimate_parasitics -placement
 if {[tune_bank_clock Clock {estimate_parasitics -placement}]} {
-    detailed_placement
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     detailed_placement
 }
 check_placement -verbose
