@@ -258,6 +258,16 @@ never rotated by 90 degrees, because their pins are on M4. The floorplan stage
 finds banks and ports by query, and takes each bank's level from the numbers in
 its instance path, so a change of ``DEPTH`` moves everything without edits.
 
+The bank block is packed against the west edge, which leaves the east quarter of the core
+to the register block and little else. We tried spreading the seven columns over the
+whole core width, with channels of 23 um, so that the logic under the banks would meet
+the whole span of south pins (run r07, Runs). The placer instead pulled each level's logic
+into the wider channels beside its own bank, the south corners stayed almost empty, and
+the wire length, congestion and hold buffers all grew while the routed slack fell by
+9 ps. Each level's logic belongs next to its bank, and the event price goes to every
+level, so a short bank block serves the datapath better than a wide one, and the packed
+floorplan is kept.
+
 The south edge carries 292 pins in the fabric's order, spread evenly on M5
 tracks: ``ev_valid``, ``ev_ready``, ``dl_valid``, ``dl_ready``, then
 ``ev_data`` and ``dl_data`` byte by byte, bit 0 of each byte to the west, and
