@@ -63,3 +63,23 @@ scan-flush-rejects: $(CELL_MODELS)
 	@echo "scan-flush-rejects: the check rejected its bad input"
 
 .PHONY: xcheck scan-flush xcheck-rejects scan-flush-rejects
+
+# M4.S.2 markers of the sign-off drc run, each of which must lie at a bank signal pin that the
+# bank's LEF draws closer than the rule to one of its own M4 supply strips
+DRC_PINS_DIR ?= build/signoff/$(notdir $(FLOW_BUILD))/drc
+DRC_PINS_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+DRC_PINS_DEF ?= $(FLOW_BUILD)/final.def
+DRC_PINS_BAD = $(CHECKS_BUILD)/drc_pins_bad/violations.txt
+drc_pins_run = python3 checks/drc_pins.py --lef $(DRC_PINS_LEF) --def $(DRC_PINS_DEF) $(1)
+
+drc-pins:
+	@$(call drc_pins_run,$(DRC_PINS_DIR)/violations.txt $(wildcard $(DRC_PINS_DIR)/window*.lyrdb))
+
+drc-pins-rejects:
+	@mkdir -p $(dir $(DRC_PINS_BAD))
+	@python3 tests/cases/drc_pins_marker_off_pin.py $(DRC_PINS_DIR)/violations.txt $(DRC_PINS_BAD)
+	@if $(call drc_pins_run,$(DRC_PINS_BAD)); then \
+	    echo "drc-pins-rejects: the check passed its bad input"; exit 1; fi
+	@echo "drc-pins-rejects: the check rejected its bad input"
+
+.PHONY: drc-pins drc-pins-rejects
