@@ -1,4 +1,4 @@
-# Static IR drop of VDD and VSS, fed at the bump points
+# Static IR drop of VDD and VSS on the routed design, fed at the bump points
 source [file join [file dirname [info script]] .. flow bumps.tcl]
 
 proc setting {name default} {
@@ -12,21 +12,28 @@ proc fail {message} {
 
 set out [setting IR_OUT ir]
 set bump_map [setting IR_BUMPS ""]
+set power_file [setting IR_POWER ""]
 file mkdir $out
 
-# Peak power of the logic and of each bank, at the typical corner's supply
-set supply_volts [setting IR_SUPPLY_V 0.70]
-set logic_mw [setting IR_LOGIC_MW 34.0]
-set bank_mw [setting IR_BANK_MW 3.0]
+# The TT power corner's supply. Sign-off's drop check solves at 0.70 V and gives
+# the drop as a share of it, so the same figure is used here.
+set supply_volts 0.70
 
 # The limit holds at the workload's power. Static drop follows the load, so
-# at 1.25 times that power the drop may be 1.25 times as large.
+# at 1.25 times that power the drop may be 1.25 times as large. IR_POWER_FACTOR
+# multiplies the power read without moving the limit.
 set scales [setting IR_SCALES {1.0 1.25}]
+set power_factor [setting IR_POWER_FACTOR 1.0]
 set limit_pct [setting IR_LIMIT_PCT 2.4]
+foreach value [list {*}$scales $power_factor $limit_pct] {
+  if {![string is double -strict $value] || $value <= 0} {
+    fail "scale, power factor and limit must be positive numbers, not '$value'"
+  }
+}
 
 # Design
 if {[setting IR_DEF ""] eq "" || ![file readable $::env(IR_DEF)]} {
-  fail "the placed DEF '[setting IR_DEF ""]' cannot be read"
+  fail "the routed DEF '[setting IR_DEF ""]' cannot be read"
 }
 source [file join [file dirname [info script]] .. flow settings.tcl]
 read_lef $tech_lef
@@ -39,7 +46,6 @@ set tech [ord::get_db_tech]
 if {$block eq "NULL"} {
   fail "no design was read"
 }
-set dbu [$block getDbUnitsPerMicron]
 
 # Sheet and cut resistances of the platform's extraction settings, in ohms.
 # The kit gives M8 and M9 none, so they take M7's sheet resistance as sign-off
@@ -98,78 +104,112 @@ foreach net {VDD VSS} {
   puts "$net fed at [llength $boxes] via arrays under $count bumps"
 }
 
-# Loads: each bank at its estimate, and the logic either on the placed cells
-# by area or, before placement, on load cells spread evenly along the rows
-set banks {}
-set cells {}
-set tap_master ""
+# Instances of the layout by the names of the power report, which drops the DEF's escapes
+set instances [dict create]
 foreach inst [$block getInsts] {
-  set type [[$inst getMaster] getType]
-  if {$type eq "BLOCK"} {
-    lappend banks $inst
-  } elseif {$type eq "CORE" && [$inst isPlaced]} {
-    lappend cells $inst
-  } elseif {$type eq "CORE_WELLTAP" && $tap_master eq ""} {
-    set tap_master [$inst getMaster]
-  }
-}
-if {[llength $banks] == 0} {
-  fail "no bank macro in the design"
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
 
-set loads {}
-if {[llength $cells] > 0} {
-  set stage placement
-  foreach inst $cells {
-    set master [$inst getMaster]
-    lappend loads $inst [expr {[$master getWidth] * [$master getHeight]}]
-  }
-} else {
-  set stage floorplan
-  if {$tap_master eq ""} {
-    fail "no placed cells and no tap cell to model the logic load with"
-  }
-  set load_pitch 2.16
-  set vdd [$block findNet VDD]
-  set vss [$block findNet VSS]
-  set index 0
-  foreach row [$block getRows] {
-    set site [$row getSite]
-    set step [expr {max(1, round($load_pitch * $dbu / [$site getWidth]))}]
-    lassign [$row getOrigin] row_x row_y
-    for {set k 0} {$k < [$row getSiteCount]} {incr k $step} {
-      set inst [odb::dbInst_create $block $tap_master "ir_load_[incr index]"]
-      $inst setOrient [$row getOrient]
-      $inst setLocation [expr {$row_x + $k * [$site getWidth]}] $row_y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm VDD] connect $vdd
-      [$inst findITerm VSS] connect $vss
-      lappend loads $inst [expr {min($step, [$row getSiteCount] - $k) * [$site getWidth] * [$site getHeight]}]
-    }
+# Per-instance power of the workload from sign-off's power check
+if {$power_file eq "" || ![file readable $power_file]} {
+  fail "instance power '$power_file' cannot be read"
+}
+set stream [open $power_file]
+gets $stream header
+set columns [split $header \t]
+foreach column {instance cell total_w} {
+  set index($column) [lsearch -exact $columns $column]
+  if {$index($column) < 0} {
+    close $stream
+    fail "$power_file has no column $column: $header"
   }
 }
-set total_area 0.0
-foreach {inst area} $loads {
-  set total_area [expr {$total_area + $area}]
+set watts [dict create]
+set missing {}
+set wrong_cell {}
+set line_number 1
+while {[gets $stream line] >= 0} {
+  incr line_number
+  set fields [split $line \t]
+  set name [lindex $fields $index(instance)]
+  set cell [lindex $fields $index(cell)]
+  set total [lindex $fields $index(total_w)]
+  if {[llength $fields] != [llength $columns] || $name eq "" || ![string is double -strict $total] || $total < 0} {
+    close $stream
+    fail "unparsed line $line_number of $power_file: $line"
+  }
+  if {[dict exists $watts $name]} {
+    close $stream
+    fail "instance $name is listed twice in $power_file"
+  }
+  dict set watts $name $total
+  if {![dict exists $instances $name]} {
+    lappend missing $name
+  } elseif {[[[dict get $instances $name] getMaster] getName] ne $cell} {
+    lappend wrong_cell "$name ($cell in the power report, [[[dict get $instances $name] getMaster] getName] in the DEF)"
+  }
 }
-puts [format "%s stage: %d banks at %.2f mW, logic of %.2f mW over %d cells" \
-  $stage [llength $banks] $bank_mw $logic_mw [expr {[llength $loads] / 2}]]
+close $stream
+if {[dict size $watts] == 0} {
+  fail "$power_file lists no instance"
+}
+if {[llength $missing] > 0} {
+  fail "[llength $missing] instances of $power_file are not in the DEF, such as [lrange $missing 0 4]"
+}
+if {[llength $wrong_cell] > 0} {
+  fail "[llength $wrong_cell] instances have another cell in the DEF, such as [lindex $wrong_cell 0]"
+}
+
+# Fill, decap and tap cells draw nothing, so only they may lack a figure
+set unpowered {}
+dict for {name inst} $instances {
+  if {![dict exists $watts $name] && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    lappend unpowered $name
+  }
+}
+if {[llength $unpowered] > 0} {
+  fail "[llength $unpowered] instances of the DEF have no power in $power_file, such as [lrange $unpowered 0 4]"
+}
+
+set total_w 0.0
+set bank_w 0.0
+set bank_count 0
+dict for {name value} $watts {
+  set total_w [expr {$total_w + $value}]
+  if {[[[dict get $instances $name] getMaster] getType] eq "BLOCK"} {
+    set bank_w [expr {$bank_w + $value}]
+    incr bank_count
+  }
+}
+puts [format "IR power read: %.2f mW over %d instances, %.2f mW of it in %d banks" \
+  [expr {1e3 * $total_w}] [dict size $watts] [expr {1e3 * $bank_w}] $bank_count]
+
+# The viewer draws no scale bar without its window, so a labelled 50 um box below
+# the die stands in for one. It lives in this session only, and only while a map is
+# drawn, because the solver fails on an instance with no timing view.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set scale_master [odb::dbMaster_create [odb::dbLib_create [ord::get_db] ir_scale $tech] ir_scale]
+$scale_master setWidth [expr {50 * $dbu}]
+$scale_master setHeight [expr {8 * $dbu}]
+$scale_master setType BLOCK
+$scale_master setFrozen
+set image_area [list [expr {[$die xMin] / double($dbu) - 2}] [expr {[$die yMin] / double($dbu) - 14}] \
+  [expr {[$die xMax] / double($dbu) + 2}] [expr {[$die yMax] / double($dbu) + 2}]]
 
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Analysis at each scale of the peak power
+# Analysis at each scale of the workload's power
 set summary [open [file join $out ir_summary.csv] w]
-puts $summary "net,scale,power_mw,drop_mv,drop_pct,limit_pct,x_um,y_um,verdict"
+puts $summary "net,scale,power_mw,drop_mv,drop_pct,limit_pct,instance,x_um,y_um,verdict"
 set failed 0
 foreach scale $scales {
-  foreach {inst area} $loads {
-    psm::set_inst_power $inst [sta::cmd_scene] [expr {$scale * $logic_mw * 1e-3 * $area / $total_area}]
+  set factor [expr {$scale * $power_factor}]
+  dict for {name value} $watts {
+    psm::set_inst_power [dict get $instances $name] [sta::cmd_scene] [expr {$factor * $value}]
   }
-  foreach inst $banks {
-    psm::set_inst_power $inst [sta::cmd_scene] [expr {$scale * $bank_mw * 1e-3}]
-  }
-  set power_mw [expr {$scale * ($logic_mw + [llength $banks] * $bank_mw)}]
+  set power_mw [expr {1e3 * $factor * $total_w}]
   foreach net {VDD VSS} {
     set stem [file join $out "${net}_[format %.2f $scale]"]
     file delete $stem.voltage.csv $stem.png
@@ -182,10 +222,11 @@ foreach scale $scales {
     set stream [open $stem.voltage.csv]
     gets $stream header
     set columns [split [string map {" " ""} $header] ,]
+    set name_column [lsearch $columns Instance]
     set x_column [lsearch $columns Xlocation]
     set y_column [lsearch $columns Ylocation]
     set v_column [lsearch $columns Voltage]
-    if {$x_column < 0 || $y_column < 0 || $v_column < 0} {
+    if {$name_column < 0 || $x_column < 0 || $y_column < 0 || $v_column < 0} {
       fail "unexpected header in $stem.voltage.csv: $header"
     }
     set rows 0
@@ -199,7 +240,7 @@ foreach scale $scales {
       set drop [expr {abs($volts - $nominal)}]
       if {$drop > $worst} {
         set worst $drop
-        set where [list [lindex $fields $x_column] [lindex $fields $y_column]]
+        set where [list [lindex $fields $name_column] [lindex $fields $x_column] [lindex $fields $y_column]]
       }
     }
     close $stream
@@ -212,19 +253,23 @@ foreach scale $scales {
     if {$verdict eq "fail"} {
       set failed 1
     }
-    puts [format "IR %s at %.2f x peak (%.1f mW): %.2f mV, %.2f%% of %.2f V (limit %.2f%%) at (%s, %s): %s" \
+    puts [format "IR %s at %.2f x power (%.1f mW): %.2f mV, %.3f%% of %.2f V (limit %.2f%%) at %s (%s, %s): %s" \
       $net $scale $power_mw [expr {1e3 * $worst}] $drop_pct $supply_volts $allowed {*}$where $verdict]
-    puts $summary [format "%s,%.2f,%.1f,%.2f,%.3f,%.2f,%s,%s,%s" \
+    puts $summary [format "%s,%.2f,%.2f,%.2f,%.3f,%.2f,%s,%s,%s,%s" \
       $net $scale $power_mw [expr {1e3 * $worst}] $drop_pct $allowed {*}$where $verdict]
 
-    # IR map on the cell rails, with only the instance outlines drawn over it
+    # IR map on the cell rails, with only the instance outlines and the macros' names drawn over it
     gui::set_heatmap IRDrop Net $net
     gui::set_heatmap IRDrop Layer M1
     gui::set_heatmap IRDrop ShowLegend 1
     gui::set_heatmap IRDrop rebuild
-    save_image -width 1400 -display_option {{Heat Maps/IR Drop} true} -display_option {{Layers/*} false} \
-      -display_option {{Nets/*} false} -display_option {{Shape Types/Pins} false} \
-      -display_option {{Misc/Instances/Names} false} -display_option {{Misc/Scale bar} true} $stem.png
+    set scale_bar [odb::dbInst_create $block $scale_master "50 um"]
+    $scale_bar setLocation [$die xMin] [expr {[$die yMin] - 12 * $dbu}]
+    $scale_bar setPlacementStatus FIRM
+    save_image -width 1400 -area $image_area -display_option {{Heat Maps/IR Drop} true} \
+      -display_option {{Layers/*} false} -display_option {{Nets/*} false} -display_option {{Shape Types/Pins} false} \
+      -display_option {{Misc/Instances/Names} true} $stem.png
+    odb::dbInst_destroy $scale_bar
     if {![file exists $stem.png]} {
       fail "no IR map was drawn for $net"
     }
