@@ -63,18 +63,58 @@ equiv: $(RESULTS)/5_place.odb
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 
 # static drop check: begin
-# Static IR drop of both rails on the placed DEF, fed under the bumps of the power grid
-# stage's map, at 1.0 and 1.25 times the peak power: IR maps and ir_summary.csv in IR_DIR.
+# Static IR drop of both rails on the routed DEF, fed under the bumps of the power grid
+# stage's map, with the per-instance power of sign-off's power check at 1.0 and 1.25 times
+# the workload's: IR maps, node voltages and ir_summary.csv in IR_DIR. IR_POWER names an
+# instances.tsv of an earlier sign-off run, which saves the power run.
 IR_DIR = $(FLOW_BUILD)/ir
 IR_BUMP_MAP ?= $(RESULTS)/bumps.csv
+IR_SCALES ?= 1.0 1.25
+IR_POWER_FACTOR ?= 1.0
+IR_POWER_RUN = $(FLOW_BUILD)/power_run
+IR_POWER_JOBS ?= 4
+IR_POWER ?= $(IR_POWER_RUN)/power/instances.tsv
+IR_REJECTS = $(FLOW_BUILD)/ir_rejects
 
-ir: $(RESULTS)/5_place.odb
+# Drop analysis: $(1) output folder, $(2) instance power, $(3) scales, $(4) power factor
+ir_run = FLOW_TOP=$(TOP) IR_DEF=$(RESULTS)/final.def IR_BUMPS=$(IR_BUMP_MAP) IR_POWER=$(2) IR_OUT=$(1) \
+    IR_SCALES="$(3)" IR_POWER_FACTOR=$(4) $(VIEWER_RUN) -threads 1 checks/ir.tcl
+
+# A failed run may still leave its report, which must not count as the workload's power
+$(IR_POWER_RUN)/power/instances.tsv: $(RESULTS)/9_final.odb
+	@mkdir -p $(LOGS)
+	@echo "ir: sign-off's power check, log in $(LOGS)/ir_power.log"
+	@start=$$(date +%s); \
+	if ! signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --only power --out $(IR_POWER_RUN) -j $(IR_POWER_JOBS) \
+	    > $(LOGS)/ir_power.log 2>&1 || ! test -s $@; then \
+	    rm -f $@; tail -n 20 $(LOGS)/ir_power.log; echo "ir: the power run failed"; exit 1; fi; \
+	echo "ir_power $$(( $$(date +%s) - $$start )) s" >> $(LOGS)/times.txt; \
+	echo "ir: power run done in $$(( $$(date +%s) - $$start )) s"
+
+ir: $(RESULTS)/9_final.odb $(IR_POWER)
 	@mkdir -p $(IR_DIR) $(LOGS)
-	@echo "ir: running, log in $(LOGS)/ir.log"
-	@if ! FLOW_TOP=$(TOP) IR_DEF=$(RESULTS)/5_place.def IR_BUMPS=$(IR_BUMP_MAP) IR_OUT=$(IR_DIR) IR_SCALES="1.0 1.25" \
-	    $(VIEWER_RUN) -threads 1 checks/ir.tcl > $(LOGS)/ir.log 2>&1; then \
+	@echo "ir: running on $(IR_POWER), log in $(LOGS)/ir.log"
+	@if ! $(call ir_run,$(IR_DIR),$(IR_POWER),$(IR_SCALES),$(IR_POWER_FACTOR)) > $(LOGS)/ir.log 2>&1; then \
 	    grep -E '^IR' $(LOGS)/ir.log || tail -n 20 $(LOGS)/ir.log; echo "ir: failed"; exit 1; fi
 	@grep -E '^IR' $(LOGS)/ir.log
+
+# Bad inputs, which the check must reject for the reason given: the workload's power
+# doubled against the same limit, and a power report with one instance renamed
+ir-rejects: $(RESULTS)/9_final.odb $(IR_POWER)
+	@rm -rf $(IR_REJECTS) && mkdir -p $(IR_REJECTS)
+	@if $(call ir_run,$(IR_REJECTS)/doubled,$(IR_POWER),1.0,2.0) > $(IR_REJECTS)/doubled.log 2>&1; then \
+	    grep -E '^IR' $(IR_REJECTS)/doubled.log; echo "ir-rejects: the check passed twice the workload's power"; exit 1; fi
+	@grep -E '^IR' $(IR_REJECTS)/doubled.log
+	@grep -q '^IR FAIL: drop over the limit' $(IR_REJECTS)/doubled.log || \
+	    { echo "ir-rejects: twice the power failed for another reason"; exit 1; }
+	@awk -F '\t' -v OFS='\t' 'NR > 1 && !done && $$NF > 0 { $$1 = $$1 "_renamed"; done = 1 } { print }' \
+	    $(IR_POWER) > $(IR_REJECTS)/renamed.tsv
+	@if $(call ir_run,$(IR_REJECTS)/renamed,$(IR_REJECTS)/renamed.tsv,1.0,1.0) > $(IR_REJECTS)/renamed.log 2>&1; then \
+	    echo "ir-rejects: the check passed a power report with a renamed instance"; exit 1; fi
+	@grep -E '^IR' $(IR_REJECTS)/renamed.log
+	@grep -q '^IR FAIL: 1 instances of .* are not in the DEF' $(IR_REJECTS)/renamed.log || \
+	    { echo "ir-rejects: the renamed instance failed for another reason"; exit 1; }
+	@echo "ir-rejects: the check rejected both bad inputs"
 
 # Sign-off's feed points under the bumps, taken from the power grid stage
 power-sources: $(RESULTS)/3_pdn.odb
@@ -83,5 +123,5 @@ power-sources: $(RESULTS)/3_pdn.odb
 	   echo "[power]"; echo 'mode = "func"'; echo; grep -v '^#' $(RESULTS)/power_sources.toml; } > signoff/mbp_slice.power.toml
 	@echo "power-sources: $$(grep -c '"M9"' signoff/mbp_slice.power.toml) points in signoff/mbp_slice.power.toml"
 
-.PHONY: ir power-sources
+.PHONY: ir ir-rejects power-sources
 # static drop check: end
