@@ -173,31 +173,108 @@ check-clocks: $(RESULTS)/9_final.odb
 	    if [ $$status -ne 0 ]; then echo "check-clocks: failed at $$corner, log in $(LOGS)/clocks_$$corner.log"; exit 1; fi; \
 	done
 
-# Hand-off views: GDS, LEF abstract, a Liberty model for each corner, netlist, parasitics,
-# the constraints of each mode and the pin order
+# Hand-off views, all from the final database: GDS, netlist, LEF abstract, a Liberty model
+# for each corner, parasitics, the constraints of each mode, pin order, bump map, the IR
+# maps of make ir, and a manifest of the run and every file
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_IR_DIR ?= $(FLOW_BUILD)/ir
 SDC_SHIFT := constraints/shift.sdc
 HANDOFF_RUN = HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) FLOW_TOP=$(TOP) $(PNR_RUN) flow/handoff.tcl
+
+# The models' constraints: the functional mode without its driving cells
+model_sdc = grep -v '^set_driving_cell' $(SDC_FUNC) > $(1)
+
+# The small text views, also committed under views/
+VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.csv $(TOP)_bumps.csv
+
 handoff: $(RESULTS)/final.gds
+	@test -f $(HANDOFF_IR_DIR)/ir_summary.csv || { echo "handoff: no IR maps in $(HANDOFF_IR_DIR) (ir_summary.csv is missing);" \
+	    "run make ir first, or give their folder as HANDOFF_IR_DIR"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
-	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/model.sdc
+	@$(call model_sdc,$(HANDOFF)/model.sdc)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: timing model at $$corner"; \
 	    HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/model.sdc $(HANDOFF_RUN) > $(LOGS)/handoff_$$corner.log 2>&1 || \
 	        { tail -n 20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	    if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/handoff_$$corner.log; then echo "handoff: a constraint names what the design lacks"; exit 1; fi; \
 	done
 	@for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
 	    HANDOFF_VIEW=sdc HANDOFF_MODE=$${mode%%:*} HANDOFF_SDC=$${mode#*:} $(HANDOFF_RUN) > $(LOGS)/handoff_$${mode%%:*}.log 2>&1 || \
 	        { tail -n 20 $(LOGS)/handoff_$${mode%%:*}.log; exit 1; }; \
+	    if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/handoff_$${mode%%:*}.log; then echo "handoff: a constraint names what the design lacks"; exit 1; fi; \
 	done
 	@HANDOFF_VIEW=abstract $(HANDOFF_RUN) > $(LOGS)/handoff.log 2>&1 || { tail -n 20 $(LOGS)/handoff.log; exit 1; }
+	@grep '^Handoff:' $(LOGS)/handoff.log
 	@rm $(HANDOFF)/model.sdc
 	@cp $(RESULTS)/final.gds $(HANDOFF)/$(TOP).gds
 	@cp $(RESULTS)/final.v $(HANDOFF)/$(TOP).v
 	@cp $(RESULTS)/final.spef $(HANDOFF)/$(TOP).spef
-	@cp $(RESULTS)/bumps.csv $(HANDOFF)/bumps.csv
-	@ls $(HANDOFF)
+	@cp -r $(HANDOFF_IR_DIR) $(HANDOFF)/ir
+	@{ echo "# Hand-off of $(TOP), written by make handoff"; \
+	   echo "commit: $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty)"; \
+	   echo "build: $(abspath $(FLOW_BUILD))"; \
+	   echo "database: $$(sha256sum $(abspath $(RESULTS)/9_final.odb))"; \
+	   echo "corners: $(HANDOFF_CORNERS)"; \
+	   echo "note: $(TOP).spef serves every corner. The kit has one set of extraction rules, and the final stage and sign-off extract with it at each corner."; \
+	   echo "note: each Liberty model is written in a session of its own corner, in the func mode from $(SDC_FUNC) without its set_driving_cell lines."; \
+	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \
+	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the placed layout, not from this database."; \
+	   echo "files:"; \
+	   cd $(HANDOFF) && find . -type f ! -name 'manifest.txt*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > $(HANDOFF)/manifest.txt.partial
+	@mv $(HANDOFF)/manifest.txt.partial $(HANDOFF)/manifest.txt
+	@echo "handoff: $$(grep -c '^[0-9a-f]\{64\}  ' $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
+
+# Committed copies of the small views, each as the manifest of the last hand-off lists it
+views:
+	@for view in $(VIEWS); do \
+	    test -f $(HANDOFF)/$$view || { echo "views: $(HANDOFF)/$$view is missing; run make handoff first"; exit 1; }; \
+	    grep -qxF "$$(cd $(HANDOFF) && sha256sum $$view)" $(HANDOFF)/manifest.txt || \
+	        { echo "views: $$view differs from the manifest of $(HANDOFF)"; exit 1; }; \
+	done
+	@mkdir -p views
+	@for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
+	@echo "views: $(VIEWS) copied from $(HANDOFF)"
+
+# The committed views held to the routed block: LEF, pin order and bump map against the
+# DEF, and each corner's Liberty model against the timer
+VIEWS_DIR ?= views
+VIEWS_CHECK = $(FLOW_BUILD)/check_views
+VIEWS_BAD = $(VIEWS_CHECK)/bad
+views_check = FLOW_TOP=$(TOP) CHECK_PART=$(2) CHECK_VIEWS=$(1) CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/final.spef \
+    CHECK_SDC=$(VIEWS_CHECK)/model.sdc CHECK_BUMPS=$(RESULTS)/bumps.csv $(VIEWER_RUN) checks/views.tcl > $(LOGS)/views_$(3).log 2>&1
+
+check-views: $(RESULTS)/9_final.odb
+	@mkdir -p $(VIEWS_CHECK) $(LOGS)
+	@$(call model_sdc,$(VIEWS_CHECK)/model.sdc)
+	@failed=""; for part in layout $(HANDOFF_CORNERS); do \
+	    $(call views_check,$(VIEWS_DIR),$$part,$$part); status=$$?; \
+	    grep -E '^(PASS|FAIL|Arcs|  )' $(LOGS)/views_$$part.log; \
+	    if [ $$status -ne 0 ]; then failed="$$failed $$part"; echo "check-views: $$part failed, log in $(LOGS)/views_$$part.log"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views: failed at$$failed"; exit 1; fi; \
+	echo "check-views: the views in $(VIEWS_DIR) agree with the block"
+
+# Bad inputs, which the check must reject by the arc or pin that was changed: the Liberty
+# model at SS with one setup value moved, and the LEF with one pin moved a track
+check-views-rejects: $(RESULTS)/9_final.odb
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD) $(LOGS)
+	@$(call model_sdc,$(VIEWS_CHECK)/model.sdc)
+	@cp $(addprefix $(VIEWS_DIR)/,$(VIEWS)) $(VIEWS_BAD)/
+	@for case in changed_arc:$(TOP)_SS.lib:SS moved_pin:$(TOP).lef:layout; do \
+	    name=$${case%%:*}; file=$$(echo $$case | cut -d: -f2); part=$${case##*:}; \
+	    cp $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_BAD)/; \
+	    changed=$$(python3 tests/cases/views_$$name.py $(VIEWS_DIR)/$$file $(VIEWS_BAD)/$$file) || exit 1; \
+	    echo "check-views-rejects: $$name, $$changed"; \
+	    if $(call views_check,$(VIEWS_BAD),$$part,bad_$$name); then \
+	        echo "check-views-rejects: the check passed the $$name case"; exit 1; fi; \
+	    grep -E '^FAIL' $(LOGS)/views_bad_$$name.log; \
+	    grep -E '^FAIL' $(LOGS)/views_bad_$$name.log | grep -qF "$${changed%% *}" || \
+	        { echo "check-views-rejects: the $$name case failed, but not at what was changed; log in $(LOGS)/views_bad_$$name.log"; exit 1; }; \
+	done
+	@echo "check-views-rejects: the check rejected both bad inputs"
+
+.PHONY: views check-views check-views-rejects
 
 picture: $(RESULTS)/5_place.odb
 	@mkdir -p $(dir $(PICTURE))
