@@ -328,7 +328,8 @@ Registers
 The registers are reached over APB3 on ``pclk``. ``paddr[1:0]`` is ignored. A
 transfer has a setup phase (``psel`` 1, ``penable`` 0) and an access phase
 (``psel`` and ``penable`` 1) that ends at the first rising edge of ``pclk``
-with ``pready`` 1. ``prdata`` and ``pslverr`` are valid in that cycle.
+with ``pready`` 1. ``prdata`` and ``pslverr`` give the response in that
+cycle.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -374,25 +375,97 @@ with ``pready`` 1. ``prdata`` and ``pslverr`` are valid in that cycle.
      - ``clk`` cycles with ``dl_valid`` 1 and ``dl_ready`` 0
 
 The counters are 32 bits wide, wrap at 2^32, and are cleared by the core
-reset. Every register but ID lives on ``clk`` and is reached through a
-handshake between the clocks, so those accesses take several ``pclk`` cycles
-(about five). A read returns a snapshot taken at one ``clk`` edge inside the
-access phase. A write of CONTROL takes effect at one ``clk`` edge inside the
-access phase. Relative to events and deltas on the same edges the order is
-free: a counter read in the cycle of an event may or may not include it, and a
-pause written while ``ev_ready`` is 1 may or may not stop that event.
+reset. The APB side answers a read of ID, a write to a read-only register and
+any access to an offset not in the map by itself. Every other access (a read
+of CONTROL, STATUS or a counter, or a write of CONTROL) needs the core. The
+APB side passes it to the core on ``clk`` by a request and acknowledge through
+two-flop synchronizers, or refuses it when it sees the core in reset as the
+transfer starts.
 
-An access to an offset not in the table completes with ``pslverr`` 1 and no
-effect, without waiting for the core. A write to a read-only register has no
-effect and completes with ``pslverr`` 0 without waiting for the core, also
-while the core is in reset. ID is answered without the core. A read of
-CONTROL, STATUS or a counter, and a write of CONTROL, need the core: such an
-access completes with ``pslverr`` 1, ``prdata`` 0 and no effect when the APB
-side sees the core in reset as it starts the access.
-Once the access has been passed to the core, it waits for the core and is
-served by it, after the core reset ends if one came in between. Register writes
-are idempotent, so a write that meets a core reset may take effect once more
-but never acts wrongly.
+A transfer starts at the rising edge of ``pclk`` that ends its setup phase,
+unless the APB side is not ready at that edge. It then starts at the first
+edge at which it is ready, and each edge of delay adds one wait state (a cycle
+of the access phase with ``pready`` 0) to the figures below. The figures hold
+at the functional clocks (``clk`` 1.25 GHz, ``pclk`` 100 MHz) and do not depend
+on traffic, back-pressure or the CONTROL bits.
+
+.. list-table:: Wait states and response, counted from the start
+   :header-rows: 1
+   :widths: 52 12 10 26
+
+   * - Transfer
+     - Wait states
+     - ``pslverr``
+     - ``prdata``
+   * - Read of ID
+     - 0
+     - 0
+     - ID value, also while the core is in reset
+   * - Write to a read-only register
+     - 0
+     - 0
+     - 0
+   * - Any access to an offset not in the map
+     - 0
+     - 1
+     - 0
+   * - Access that needs the core, refused
+     - 0
+     - 1
+     - 0
+   * - Read of CONTROL, STATUS or a counter, passed to the core
+     - 3
+     - 0
+     - The register's value
+   * - Write of CONTROL, passed to the core
+     - 3
+     - 0
+     - 0
+
+.. list-table:: Edges at which the APB side is not ready
+   :header-rows: 1
+   :widths: 40 60
+
+   * - After
+     - First edge that can start a transfer
+   * - The completion of a transfer passed to the core
+     - The second rising edge after the completing one, so a setup phase
+       that follows it without an idle cycle costs one more wait state
+   * - The rise of ``presetn``
+     - The fifth rising edge after ``presetn`` rises, the sixth when it rises
+       within a flip-flop's setup window of an edge. A setup phase in the
+       first cycle after the reset thus costs three more wait states.
+
+A read passed to the core returns the register's value at one rising edge of
+``clk`` 3.2 to 4.8 ns after the edge that starts the transfer, and a write of
+CONTROL takes effect at such an edge. CONTROL then reads back the two bits
+last written, with the other bits 0, or 0 after a core reset. Relative to
+events and deltas on the same edges the order is free: a counter read in the
+cycle of an event may or may not include it, and a pause written while
+``ev_ready`` is 1 may or may not stop that event.
+
+The APB side sees the core in reset from the fifth rising edge of ``pclk``
+after ``rst_n`` falls, at the latest, until at least the second edge after it
+rises, and sees it running from the fifth edge after it rises. A transfer
+that is passed to the core just as a core reset begins, or during which
+``rst_n`` falls, waits for the core and is served by it after the reset ends.
+It completes by the fifth rising edge of ``pclk`` after ``rst_n`` rises (the
+sixth when a synchronizer resolves late), or at its usual edge if the core
+answered before the reset. A read then returns a value from before the reset
+or from after it. Register writes are idempotent, so a write that meets a
+core reset may take effect once more but never acts wrongly, and CONTROL then
+reads either the written value or 0.
+
+A CONTROL write whose transfer is ended by ``presetn`` takes effect with its
+own data or not at all. If it was waiting for a core reset to end, it takes
+effect when ``rst_n`` rises at least 5 ns before the third rising ``pclk``
+edge after ``presetn`` falls, and has no effect when ``rst_n`` rises after that
+edge.
+
+``pready`` is 1 only in an access phase, for the one cycle that completes
+the transfer. ``prdata`` and ``pslverr`` change only together with the rise of
+``pready``, and hold the response of the last completed transfer until the
+next one completes.
 
 Resets
 ------
@@ -420,12 +493,13 @@ stages each way, plus the response).
        need the core are answered with ``pslverr`` while the APB side sees
        the core in reset.
    * - ``presetn``
-     - The APB side returns to idle. ``pready`` is 0 from the third rising
-       ``pclk`` edge after ``presetn`` falls, and after ``presetn`` rises it
-       stays 0 until the APB side has seen the core's state afresh, at most
-       eight ``pclk`` cycles. An access may start in the first cycle after
-       the reset ends; it waits in its access phase until then. Books,
-       counters and CONTROL are not touched.
+     - The APB side returns to idle. ``pready``, ``prdata`` and
+       ``pslverr`` are 0 from the third rising ``pclk`` edge after
+       ``presetn`` falls. After ``presetn`` rises the APB side first takes a
+       fresh look at the core's state, and starts no transfer before the
+       fifth rising edge (see Registers). An access may begin its setup
+       phase in the first cycle after the reset ends and waits in its access
+       phase until then. Books, counters and CONTROL are not touched.
    * - both
      - Each acts as above. They may be released in either order.
 
