@@ -286,9 +286,21 @@ early: $(RESULTS)/5_place.odb
 # The whole sign-off of the final layout, and the project's own checks beside it
 SIGNOFF_OUT ?= build/signoff/$(notdir $(FLOW_BUILD))
 SIGNOFF_JOBS ?= 8
+# The drop maps and the hand-off come first, since sign-off proves the committed views equal
+# to the ones just built. The Liberty check runs beside the sign-off command, and the marker
+# check reads its drc report. Every check runs even when an earlier one fails.
+OWN_CHECKS := check-slvt check-outline check-clocks xcheck scan-flush drc-pins
 signoff: $(RESULTS)/final.gds
-	$(MAKE) check-slvt check-outline check-clocks xcheck scan-flush ir
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(MAKE) ir handoff
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	$(MAKE) check-views > $(LOGS)/check_views.log 2>&1 & views=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	wait $$views || failed="$$failed check-views"; \
+	grep -E '^(FAIL|check-views)' $(LOGS)/check_views.log; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
 
 # Continuous integration, as .ci/run calls it
 ci:
