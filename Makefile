@@ -276,6 +276,13 @@ check-views-rejects: $(RESULTS)/9_final.odb
 
 .PHONY: views check-views check-views-rejects
 
+# Small copies of the 1.25 times drop maps for the documents
+IR_PICTURE_WIDTH ?= 700
+ir-pictures:
+	@test -f $(FLOW_BUILD)/ir/VDD_1.25.png -a -f $(FLOW_BUILD)/ir/VSS_1.25.png || { echo "ir-pictures: run make ir first"; exit 1; }
+	convert $(FLOW_BUILD)/ir/VDD_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vdd_1.25.png
+	convert $(FLOW_BUILD)/ir/VSS_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vss_1.25.png
+
 picture: $(RESULTS)/5_place.odb
 	@mkdir -p $(dir $(PICTURE))
 	FLOW_TOP=$(TOP) PICTURE_DEF=$(LAST_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER_RUN) flow/picture.tcl

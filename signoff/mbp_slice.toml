@@ -127,3 +127,28 @@ reason = "held on pclk from the raised request until it falls, and taken on clk 
 scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "loaded with the edge that raises the acknowledge and held until the next serve, and taken on pclk by the synchronized acknowledge"
+
+# Hand-off views committed under views/, each rebuilt by make handoff
+[[rebuilt]]
+committed = "views/mbp_slice.lef"
+built = "$build/handoff/mbp_slice.lef"
+
+[[rebuilt]]
+committed = "views/mbp_slice_SS.lib"
+built = "$build/handoff/mbp_slice_SS.lib"
+
+[[rebuilt]]
+committed = "views/mbp_slice_TT.lib"
+built = "$build/handoff/mbp_slice_TT.lib"
+
+[[rebuilt]]
+committed = "views/mbp_slice_FF.lib"
+built = "$build/handoff/mbp_slice_FF.lib"
+
+[[rebuilt]]
+committed = "views/mbp_slice_pins.csv"
+built = "$build/handoff/mbp_slice_pins.csv"
+
+[[rebuilt]]
+committed = "views/mbp_slice_bumps.csv"
+built = "$build/handoff/mbp_slice_bumps.csv"
