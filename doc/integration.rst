@@ -1,16 +1,18 @@
 Integration notes
 =================
 
-``mbp_slice`` is delivered as a hard block for one publish slice of the chip.
-Sixteen copies are placed, each fed by its own matching core on the south side
-and draining into the feed publisher next to it. These notes cover what the
-chip's top level must provide and what it receives.
+``mbp_slice`` is delivered as a hard block for one publish slice of the chip. Sixteen
+copies are placed, each fed by its own matching core on the south side and draining into
+the feed publisher next to it. These notes give what the chip's top level must provide
+and what it receives. Figures are from the routed layout of run r08 (Runs).
 
 Views
 -----
 
-``make handoff`` writes the views below into the flow's build folder, from
-the routed database of the same run.
+``make handoff`` writes every view into one folder from the routed database of one run,
+with ``manifest.txt`` naming the commit, the database and the checksum of each file. The
+small text views are also committed under ``views/``, and every sign-off run proves them
+equal to the ones it has just built.
 
 .. list-table::
    :header-rows: 1
@@ -20,81 +22,174 @@ the routed database of the same run.
      - Notes
    * - Layout
      - ``mbp_slice.gds``
-     - Standard cells as instances of the kit's library, banks as
-       ``fakeram_256x64`` instances without layout of their own
+     - Standard cells as instances of the kit's library, banks as ``fakeram_256x64``
+       instances without layout of their own
    * - Abstract
      - ``mbp_slice.lef``
-     - Pins, obstructions on M1 to M7, VDD and VSS pins on the M9 straps
+     - Size, 396 signal pins as in the layout, VDD and VSS on the M9 straps,
+       obstructions over the whole block on M1 to M8
    * - Timing
-     - ``mbp_slice_SS.lib``, ``_TT``, ``_FF``
-     - One model a corner, each written in a session with only that corner
-       loaded, from constraints without a driving cell on the ports
+     - ``mbp_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``func`` mode, one corner a session, from the routed design and its parasitics,
+       with ``clk`` and ``pclk`` as clock pins and no driving cell on the ports
    * - Netlist
      - ``mbp_slice.v``
      - Final netlist with scan stitched, without fill and taps
    * - Parasitics
      - ``mbp_slice.spef``
-     - Extracted from the routed database
+     - One file for SS, TT and FF, since the kit has one set of extraction rules
    * - Constraints
      - ``mbp_slice_func.sdc``, ``mbp_slice_shift.sdc``
-     - As read by the sign-off timing, in ps and fF
+     - As the timer reads them after the clock tree, in ps and fF
    * - Pin order
      - ``mbp_slice_pins.csv``
-     - Edge, layer and position of every pin
+     - Edge, index from the west or south, direction, layer and place of every pin
    * - Bump map
-     - ``bumps.csv`` beside the power grid's database
-     - Bump name, rail, centre and pad size in um, from the die size
+     - ``mbp_slice_bumps.csv``
+     - Every bump with its rail and centre, and the M9 straps under its pad
+   * - Drop maps
+     - ``ir/``
+     - VDD and VSS at 1.0 and 1.25 times the peak power, as pictures and as the
+       voltage of every node, with ``ir_summary.csv``
+
+The Liberty models are known to differ from the block's own timing at a few inputs
+(``make check-views``). The setup of ``ev_valid`` is 9.2 ps short at SS (5.9 ps at TT,
+4.5 ps at FF), since the model writer misses the worst path through the ingress
+credit adder, so the top must keep that much margin on ``ev_valid``. At ``psel`` and
+``paddr`` the models are up to 12.4 ps pessimistic.
 
 Pins
 ----
 
-The event and delta buses take the whole south edge in the fabric's order:
-``ev_valid``, ``ev_ready``, ``dl_valid``, ``dl_ready``, then ``ev_data`` and
-``dl_data`` byte by byte, bit 0 of each byte to the west, and the last four
-delta bytes at the east end. They are on M5. The fabric abuts this edge, so
-its own pins must follow the same order at the same pitch. ``clk`` and
-``rst_n`` sit at the centre of the north edge, and the APB and scan pins on
-the north edge east of the banks.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer, pitch
+   * - South
+     - ``ev_valid``, ``ev_ready``, ``dl_valid``, ``dl_ready``, then ``ev_data`` and
+       ``dl_data`` byte by byte from the west, bit 0 of each byte to the west, the last
+       four delta bytes at the east end (292 pins)
+     - M5, 0.672 um
+   * - North
+     - ``clk`` and ``rst_n`` at the centre, then APB and scan pins east of the banks
+       (104 pins)
+     - M5, 0.480 um (APB and scan)
+
+The fabric abuts the south edge, so its own pins must follow the same order at the same
+pitch. ``mbp_slice_pins.csv`` gives the place of each pin.
 
 Timing at the boundary
 ----------------------
 
-The block is timed with 320 ps of input delay on the event bus and
-``dl_ready`` and 360 ps of output delay on the delta bus and ``ev_ready``,
-against the mean clock arrival at the block's registers. Every output of the
-delta bus comes straight from a register. The fabric must therefore deliver
-its inputs within 320 ps of its own clock edge and capture the outputs with
-the remaining 440 ps, with both sides clocked from the same tree. APB ports get
-4 ns each way at 10 ns. ``rst_n`` and ``presetn`` are asynchronous and may
-arrive at any time, with the ordering that the interface specification asks
-for after power-up.
+Port budgets count from the mean clock arrival at the block's registers. The fabric
+must deliver its inputs within 320 ps of that arrival and may take 360 ps of the period
+after the outputs leave their registers. Every delta output comes straight from a
+register. The APB ports get 4 ns each way at 10 ns. The top must balance its own clock
+to the block's mean arrival, which the timing models carry.
 
-Power
------
+.. list-table:: Clock arrival at the registers, with the 5% late derate (ps)
+   :header-rows: 1
 
-VDD and VSS come straight from the package bumps above the block, through M9
-straps under each bump column. The bump map follows the chip's rule (50 um
-pitch, first bump 25 um from the southwest die corner, columns alternating
-from VDD), so the block must be placed on that bump grid, with its southwest
-corner on a bump site minus 25 um in both axes. The block's grid takes the
-whole static drop budget of 3% at 1.25 times the peak power from the bump
-down. A drop in the package or in the bump itself adds to it and must be
-budgeted by the chip.
+   * - Corner
+     - ``clk``, mean of all registers
+     - ``clk``, ingress registers
+     - ``clk``, delta output registers
+     - ``pclk``, mean
+   * - SS
+     - 228.3
+     - 243.9 to 251.4
+     - 236.9 to 245.0
+     - 55.2
+   * - TT
+     - 167.2
+     - 177.5 to 185.2
+     - 172.9 to 179.3
+     - 40.7
+   * - FF
+     - 133.3
+     - 140.8 to 148.7
+     - 136.9 to 142.5
+     - 32.5
 
-Clocks and resets
------------------
+The banks are clocked 47 to 52 ps ahead of the registers at FF on a branch of their
+own. ``pclk`` is asynchronous to ``clk``, and ``clk`` must run at least five times as
+fast as ``pclk`` for the register crossing.
 
-``clk`` feeds a tree inside the block with about 230 ps of insertion delay at
-SS. The banks are clocked 60 to 80 ps ahead of the registers on a branch of
-their own. ``pclk`` is asynchronous to ``clk``, and ``clk`` must run at least
-five times as fast as ``pclk`` for the register crossing. Both clocks must run
-while either reset is low, and each reset must be held for at least 80 ns.
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and active low, and each reaches only the
+synchronizer of its own clock. Both clocks must run while either reset is low. Each
+reset must be held low for at least 80 ns. After power-up, ``presetn`` must be low for
+at least 30 ns before ``rst_n`` rises. The interface specification gives what each reset
+does alone, and the wait states of an APB access around a reset.
 
 Scan
 ----
 
-Nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``pclk``, shifted at 100
-MHz with ``scan_en`` at 1. The chains invert on cells with only an inverted
-output, so the pattern at ``scan_out`` is the pattern at ``scan_in`` inverted
-when the chain's length is odd. The memories are disabled while ``scan_en`` is
-1. After shifting, both resets must be applied before functional use.
+Nine chains are shifted at 100 MHz with ``scan_en`` at 1, chains 0 to 7 on ``clk`` and
+chain 8 on ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 940 each
+     - ``scan_in[0..6]``, ``scan_out[0..6]``
+   * - 7
+     - ``clk``
+     - 935
+     - ``scan_in[7]``, ``scan_out[7]``
+   * - 8
+     - ``pclk``
+     - 50
+     - ``scan_in[8]``, ``scan_out[8]``
+
+In ``shift`` mode the scan ports have 4 ns each way and ``scan_en`` is held at 1 by
+case analysis, so the tester must settle ``scan_en`` at least one shift period before
+the first shift edge and hold it through the last. The chains invert on cells with only
+an inverted output, so a chain of odd length gives the pattern at ``scan_out``
+inverted. The banks are disabled while ``scan_en`` is 1. After shifting, both resets must
+be applied before functional use.
+
+Power
+-----
+
+VDD and VSS come straight from the package bumps above the block, through M9 straps under
+each bump column. The bump map follows the chip's rule: 50 um pitch, the first bump 25 um
+from the south-west die corner on both axes, columns alternating from VDD, 20 um pads. The
+block must be placed with its south-west corner on a bump site minus 25 um in both axes,
+so that its straps lie under the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Peak power, workload at TT
+     - 63.1 mW (49.3 mW in the banks)
+   * - Idle power, every clock running and no events, at TT
+     - at most 66.1 mW, an estimate without activity in which every gated branch
+       is counted as running; the banks draw 48.9 mW of it, since the kit's model
+       charges each bank clock edge whether or not the bank is enabled
+   * - Static drop at 1.25 times the peak, VDD and VSS
+     - 1.66% and 2.26%
+   * - Block's share of the 3% drop budget
+     - the whole 3%, from the bump down
+
+A drop in the package or in the bumps adds to the block's and must be taken from the
+chip's own budget. The block's measured 2.26% leaves 0.74 points of it.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block uses M1 to M7 for signals and M8 and M9 for its supply straps, and the LEF
+blocks M1 to M8 over the whole block. The top may route over the block on M9 only
+between the straps, and may not place cells inside the outline.

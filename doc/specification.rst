@@ -442,47 +442,32 @@ moves it without edits.
 Drop analysis
 ~~~~~~~~~~~~~
 
-``make ir`` analyses the placed design. Each rail is solved on its own, with
-ideal supplies at the feed points of its bumps. The supply is 0.70 V, that of
-the typical corner. The loads are the following.
+The grid was sized once, before placement, against an estimate of the peak: 42 mW in the
+banks (the specification's 3 mW each) and 34 mW of logic spread over the cells by area,
+76 mW in all, or 95 mW at 1.25 times. We aimed at 2.5% at most there, and the placed
+design of run r03 read 2.05% on VSS at 1.25 times. The grid is kept as sized.
 
-.. list-table::
-   :header-rows: 1
+``make ir`` now analyses the routed design with the same power as sign-off. It takes the
+power of each instance from sign-off's power check on the peak workload (the testbench's
+workload run, at TT) and solves each rail on its own, with ideal supplies at the feed
+points of its bumps, at 1.0 and 1.25 times that power. The supply is 0.70 V, that of the
+typical corner. Sheet resistances are 1.268, 0.832, 0.654, 0.487, 0.463, 0.380 and 0.401
+ohm a square on M1 to M7. The technology has none for M8 and M9, so they take M7's 0.401
+ohm, as in sign-off's drop check. Cuts are 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2
+ohm (V6, V7) and 6.3 ohm (V8). The drop is taken at the supply pin of every instance.
+The limit is the specification's 3% at 1.25 times the peak power and, since static drop
+scales with the load, 2.4% at the peak itself.
 
-   * - Load
-     - Power at peak
-     - Model
-   * - Banks
-     - 14 x 3 mW = 42 mW
-     - the specification's estimate of a bank accessed every cycle, drawn at
-       each macro
-   * - Logic
-     - 34 mW
-     - the planned peak of the standard cells, shared among the placed cells
-       by their area
-   * - Total
-     - 76 mW (95 mW at 1.25 times)
-     -
-
-Sheet resistances are 1.268, 0.832, 0.654, 0.487, 0.463, 0.380 and 0.401 ohm a
-square on M1 to M7. The technology has none for M8 and M9, so they take M7's
-0.401 ohm, as in sign-off's drop check. Cuts are 17.2 ohm (V1 to V3), 11.8 ohm
-(V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8). The drop is taken at the supply
-pin of every instance. The limit is the specification's 3% at 1.25 times the peak power
-and, since static drop scales with the load, 2.4% at the peak itself.
-
-The grid was sized once for 1.25 times the peak and is kept from here on. We
-aimed at 2.5% at most there, half a point under the limit, because sign-off's
-own drop check follows at the workload's power, with the simulated power of
-the final netlist in place of these estimates.
+The check fails when a rail passes its limit, when a bump has no feed point under its
+pad, when the power report and the layout do not hold the same instances, and when an
+input or the solver's output cannot be read.
 
 Results
 ~~~~~~~
 
-Placed design at ``DEPTH`` = 14, from ``make ir`` on the placement of run r03
-(Runs, table of the runs).
-The bank power is an estimate without a power view, so these figures are
-estimates too.
+Routed design of run r08, ``make ir`` on sign-off's power of the workload. The bank
+power comes from the kit's Liberty without a power view behind it, so these figures are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -494,57 +479,46 @@ estimates too.
      - Limit
      - At (x, y) in um
    * - VDD
-     - 1.0 x peak, 76 mW
-     - 8.09 mV
-     - 1.16%
+     - 1.0 x peak, 63.1 mW
+     - 9.28 mV
+     - 1.33%
      - 2.40%
-     - (74.8, 26.7)
+     - (74.3, 130.4)
    * - VSS
-     - 1.0 x peak, 76 mW
-     - 11.49 mV
-     - 1.64%
+     - 1.0 x peak, 63.1 mW
+     - 12.62 mV
+     - 1.80%
      - 2.40%
-     - (130.2, 5.4)
+     - (28.6, 131.8)
    * - VDD
-     - 1.25 x peak, 95 mW
-     - 10.11 mV
-     - 1.44%
+     - 1.25 x peak, 78.8 mW
+     - 11.60 mV
+     - 1.66%
      - 3.00%
-     - (74.8, 26.7)
+     - (74.3, 130.4)
    * - VSS
-     - 1.25 x peak, 95 mW
-     - 14.36 mV
-     - 2.05%
+     - 1.25 x peak, 78.8 mW
+     - 15.78 mV
+     - 2.26%
      - 3.00%
-     - (130.2, 5.4)
+     - (28.6, 131.8)
 
-VSS is the worse rail, at 2.05%, 0.95 points under the limit. The worst point
-of each rail lies in the south strip half-way between two columns of its own,
-under a column of the other rail. There the drop comes almost entirely from
-the logic. With the logic at 150 mW (``IR_LOGIC_MW=150`` on the same
-command) the VSS drop at the same point is 49.65 mV at 1.0 times the peak, which gives 0.33 mV for each mW of logic and 0.3 mV from
-the banks. At the workload's power the logic may therefore draw about 50 mW,
-1.45 times the estimate, before the VSS drop reaches 2.4%.
-
-The check fails when a rail passes its limit, when a bump of the map has no
-feed point under its pad, and when the bump map, the placed DEF or the
-solver's output cannot be read.
-
-Sign-off's own drop check (run r05) reads 2.07% on VDD and 2.72% on VSS at
-the workload's power, against 2.4%. Its power is 105.1 mW, of which 91.3 mW is
-in the banks: each bank counts the 3.5 mW that the kit's Liberty gives its
-clock pin at 1.25 GHz and, on top of that, the specification's 3 mW estimate.
-With the banks at 3 mW each, as the requirements take them, the workload would
-draw about 63 mW, below the 76 mW of this analysis. The item stays open until
-the bank power is counted once.
+The workload draws 63.1 mW, 17% less than the 76 mW estimate, but its drop is higher
+than the estimate's. The banks take 49.3 mW (3.5 mW each, from the clock-pin energy of
+the kit's Liberty) against the 42 mW assumed, and the logic only 13.8 mW against 34 mW,
+so the load sits in the bank columns. The worst points are at the north edge over the
+banks, at the bank clock buffers and a cell beside them, under the M8 straps between
+two bump columns of the rail. VSS keeps 0.74 points of margin at 1.25 times. Sign-off's own drop
+check reads the same figures at every node, since it feeds the same points through the
+same resistances.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit cf1b106, with ``DEPTH`` 14. The whole sign-off of its
 layout (run r05) found no fault that needs an RTL change: its two open items
-are the counting of the banks' power and the spacing of wires at the banks'
-pins. From here on an RTL change needs a reason from a report, a review or a
+were the counting of the banks' power, since mended in the limits, and the spacing
+of wires at the banks' pins, which the banks' own LEF sets. From here on an RTL change needs a reason from a report, a review or a
 failing test, and coverage runs in CI.
 
 The outline is fixed with the freeze. The frozen netlist has 22,322 cells,
