@@ -77,7 +77,8 @@ the plan added the rows S1 to S3. Test names are the testbench runs
      - major
      - ``DEPTH`` and the die are settled before the grid. M8 straps at their
        largest width are split unevenly by rail near the ends.
-     - ``make ir`` on the placed design at 1.0 and 1.25 times peak power
+     - ``make ir`` and sign-off's ``ir`` on the routed design with the workload's
+       power (run r08: 2.26% on VSS at 1.25 times)
    * - R9
      - Forward selects registered straight from the port left about 400 ps of
        logic after the 320 ps input delay.
@@ -116,3 +117,7 @@ the plan added the rows S1 to S3. Test names are the testbench runs
      - Each forwarding tag has a valid bit, cleared by the core reset and set
        on issue.
      - ``resets`` (last two rows before the reset used first after it)
+
+Every row is closed by its test or run. The whole sign-off of run r08 passes every check
+but ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and
+stands as the sign-off command's fault in the pending list (Runs, r08 and r09).

@@ -89,7 +89,52 @@ the standard cell area without fill, taps and banks.
      - 619
      - ``r05_signoff.rst``
 
-Every run placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
+   * - r06
+     - commit 2502012, repair at placement, one hold repair
+     - GDS
+     - +39.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,561.6
+     - 578
+     - ``r06_placement_repair.rst``
+   * - r07
+     - commit dae8309, bank columns spread (not kept)
+     - GDS
+     - +31.2
+     - 0
+     - +5.1
+     - 5 tracks
+     - not counted
+     - not counted
+     - 602
+     - ``r07_bank_columns_spread.rst``
+   * - r08
+     - clean checkout of 62d625d, the r06 layout
+     - whole sign-off
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0 (deck: 204)
+     - 4,563.7
+     - 578
+     - ``r08_closure_signoff.rst``
+   * - r09
+     - the r08 layout, drc with seeds 1 to 7
+     - drc
+     -
+     -
+     -
+     -
+     - deck: 174 to 226
+     -
+     -
+     - ``r09_drc_windows.rst``
+
+Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
 which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them
 SLVT (6.7%).

@@ -11,8 +11,8 @@ mbp_slice,exceptions,18
 mbp_slice,hold_slack_ns,0.003411
 mbp_slice,max_delays_ns,2.8
 mbp_slice,period_ns,0.8
-mbp_slice,power_mw,105.092
+mbp_slice,power_mw,63.0529
 mbp_slice,setup_slack_ns,0.034124
 mbp_slice,synth_cells,22308
 mbp_slice,timed_endpoints,32686
-mbp_slice,wire_length_um,289267
+mbp_slice,wire_length_um,295844
