@@ -8,58 +8,78 @@ port and sends up to two book deltas for each event to the feed publisher on a
 160-bit port, one every cycle at full rate: 200 Gb/s at 1.25 GHz. It is one
 flat ASAP7 block, with APB registers on a 100 MHz clock of their own.
 
-<img src="doc/layout.png" alt="Routed layout of mbp_slice" width="480">
+<img src="doc/layout.png" alt="Placed cells of mbp_slice by unit, with the banks numbered by level" width="560">
 
-The block is **not signed off**: the last whole sign-off run ends in
-SIGNOFF OPEN, with the two items listed under [Open items](#open-items).
+Placed cells by unit and the 14 banks numbered by level, from the layout of commit
+2502012 (`make picture`).
+
+The block is **not signed off**. The last whole sign-off run, r08, passes every check
+but one: `drc` fails rule M4.S.2 at the banks' own pins, which the project takes as a
+fault of the sign-off command and lists with its reason under
+[Open items](#open-items).
 
 ## Targets and results
 
-Figures are from the whole sign-off run r05 ([record](runs/r05_signoff.rst))
-on the layout of run r03, built from commit 7ad153a, except
-where a row names another source.
+Figures are from the whole sign-off run r08 ([record](runs/r08_closure_signoff.rst)),
+`make signoff` on a clean checkout of commit 62d625d, except where a row names another
+source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +34.1 ps | sign-off r05, `func` at SS |
-| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r05 |
-| Hold | SS and FF | +3.4 ps (FF), +21.0 ps (SS) | sign-off r05 |
-| Scan shift | 100 MHz | setup +626 ps, hold +3.4 ps | sign-off r05, `shift` |
-| Egress | at least 200 Gb/s | 200.00 Gb/s | testbench workload run |
-| Event to first delta | at most 9 cycles | 7 cycles | every testbench run without back-pressure |
-| Cells | at most 45,000 | 25,377 placed (22,308 synthesized) | sign-off r05 |
-| SLVT share | at most 35% of cells | 6.7% of the final netlist | `make check-slvt` |
-| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | `make check-outline` |
-| Port register skew | ASAP7: 5% or 30 ps | 7.4 ps | sign-off r05 |
-| Clock | tree built, slew at most 60 ps | 232 ps insertion at SS, 21.6 ps skew | sign-off r05 |
-| Bank clock advance | 60 to 80 ps ahead of the registers | 66.6 to 76.0 ps | flow stage check, run r02 |
-| Static drop, own analysis | 3% at 1.25 times the 76 mW peak estimate | 2.05% (VSS), 1.44% (VDD) | `make ir`, power grid stage |
-| Static drop, sign-off | 2.4% at the workload's power | **2.72% (VSS)**, 2.07% (VDD), open | sign-off r05 |
-| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r05 |
-| DRC | no class beyond a stock block's | **204 M4.S.2 markers**, open | sign-off r05 |
-| LVS | clean | pass | sign-off r05 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 18 of 20 | sign-off r05 |
-| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r05 (equiv, rtl), `make equiv` |
+| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +44.0 ps | sign-off r08, `func` at SS |
+| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r08 |
+| Hold | SS and FF | +4.1 ps (FF), +18.8 ps (SS) | sign-off r08 |
+| Scan shift | 100 MHz | setup +623 ps, hold +4.1 ps | sign-off r08, `shift` |
+| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r08, testbench workload run |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r08, every run without back-pressure |
+| Cells | at most 45,000 | 22,250 logic cells, 25,555 placed | sign-off r08 |
+| SLVT share | at most 35% of cells | 5.7% of the final netlist | `make check-slvt`, r08 |
+| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r08, `make check-outline` |
+| Port register skew | ASAP7: 5% or 30 ps | 9.7 ps | sign-off r08 |
+| Clock | tree built, slew at most 60 ps | 229 ps insertion at SS, 20.7 ps skew, 32.3 ps slew | sign-off r08 |
+| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.3 to 73.0 ps | `make check-clocks`, r08 |
+| Static drop, sign-off | 2.4% at the workload's power | 1.80% (VSS), 1.33% (VDD) at 63.1 mW | sign-off r08 |
+| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.26% (VSS), 1.66% (VDD) at 78.8 mW | `make ir`, r08 |
+| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r08 |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (204 in 62 windows)**, the command's fault, open | sign-off r08, `make drc-pins`, r09 |
+| LVS | clean | pass | sign-off r08 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r08 |
+| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r08 (equiv, rtl), `make equiv` |
+| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r08 (rebuilt) |
+| Liberty model against the block | own check, 2 ps | **fails**: up to 12.2 ps at SS, `ev_valid` setup 9.2 ps short | `make check-views`, r08 |
 
 ## Open items
 
-The last whole sign-off (run r05) ends in SIGNOFF OPEN. Its two failing
-checks stand in `signoff/pending` with their figures:
-
-- **ir**: 2.72% of static drop on VSS at the workload's power, against 2.4%.
-  Sign-off counts each bank twice, the kit's Liberty power of 3.5 mW plus the
-  specification's 3 mW estimate, so the banks draw 91.3 mW of the 105.1 mW. The
-  project's own analysis at 1.25 times the 76 mW peak estimate reads 2.05%.
-- **drc**: 204 markers of M4.S.2 in the 62 windows the deck checked, where router
-  wires end on bank signal pins that the bank's own LEF draws 24 nm from an M4
-  supply strip. The router's checker finds no fault there.
+- **drc, M4.S.2** (pending row, reason `tool:`): the bank's LEF draws every fourth
+  signal pin 24 nm from the end of one of the bank's own M4 supply strips, against the
+  rule's 40 nm, and the deck counts that gap once a wire connects the pin. Router wires
+  end on the pin's inner edge and nothing passes it. The project's own check,
+  `make drc-pins`, stands in: every M4.S.2 marker must lie at such a pin, and in every
+  run so far every one has. The deck is sampled: seven more seeds
+  ([run r09](runs/r09_drc_windows.rst)) checked 140 of the 308 windows and found no
+  other rule; the other 168 windows, mostly over the banks and in the east quarter, are
+  not checked.
+- **Liberty models**: the model writer misses the block's worst `ev_valid` setup path by
+  9.2 ps at SS, and is up to 12.4 ps pessimistic at `psel` and `paddr`. The integration
+  notes give the margin that the top must keep. `make check-views` fails on this and
+  stays in as a listed miss.
+- **Weaknesses**: hold at FF is thin (+4.1 ps) on register pairs behind two clock gates,
+  and 320 of 578 hold buffers sit on `ev_data` inputs, whose port registers are clocked
+  at the late end of the tree ([run r06](runs/r06_placement_repair.rst)). Spreading the
+  bank columns over the die was tried and rejected
+  ([run r07](runs/r07_bank_columns_spread.rst)), so the east quarter still holds little
+  logic. The idle power is an estimate without activity.
 
 The RTL is frozen at commit cf1b106, with the outline fixed at a die of
 214.272 x 133.920 um and a core of 209.952 x 129.600 um (specification, section
-RTL freeze). The IR maps are written by `make ir` beside the flow's build and
-are not yet copied into the hand-off folder. The
-east quarter of the die holds little logic, since the placer packs the
-datapath under the banks.
+RTL freeze).
+
+## Release 1.0
+
+Not yet released. The hand-off views build with `make handoff` from the r08 layout and
+the committed views are proved equal to them, but the release run
+(`signoff run signoff/mbp_slice.toml --release` on a clean `make signoff` build) has not
+been run, and a whole run after the renewal of the recorded figures is still to come.
 
 ## Documents
 
@@ -77,17 +97,21 @@ datapath under the banks.
 
 The project needs the installed `signoff` command, the synthesis, place and
 route, simulation and equivalence tools named in [tools/](tools/README.rst),
-OpenROAD, KLayout, Verilator, GNU make, Tcl and Python 3.
+OpenROAD, KLayout, Verilator, ImageMagick (for `make ir-pictures`), GNU make, Tcl and
+Python 3.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: CI's checks, ending with a count of passed and failed steps |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make gds` | The whole flow to a merged GDS |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF, SDC, pin order and bump map |
-| `make ir` | Static drop of both rails at 1.0 and 1.25 times the peak power, with maps |
+| `make signoff` | The flow from a clean checkout to GDS, drop maps and hand-off, then `signoff` and the project's own checks |
+| `make ir` | Static drop of both rails at 1.0 and 1.25 times the workload's power, with maps, from sign-off's power check |
+| `make handoff` | One folder from one routed database: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC by mode, pin order, bump map, drop maps and a manifest |
+| `make views` | Copies the small text views of the last hand-off into `views/` for committing |
+| `make check-views`, `make drc-pins` | The Liberty, LEF, pin order and bump map held to the block; the M4.S.2 markers held to the bank pins |
 | `make xcheck`, `make scan-flush` | Four-state reset check of the RTL, scan flush of the final netlist |
 
-`build/` may be a link to a folder elsewhere. Every stage saves its database and
-is redone only when the content of its inputs changes.
+Each own check has a target ending in `-rejects` that shows it failing on a bad input.
+`build/` may be a link to a folder elsewhere. Every stage saves its database and is
+redone only when the content of its inputs changes.
