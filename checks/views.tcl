@@ -475,9 +475,26 @@ foreach side {early late} {
     }
 }
 
-# Each output is timed at two loads of its tables, since a load set after the parasitics
-# takes effect only once they are read again. A table's load counts the port's own pin
-# capacitance, which the timer's set_load leaves out.
+# Each output is timed at two loads of its late rising table, since a load set after the
+# parasitics takes effect only once they are read again. A table's load counts the port's
+# own pin capacitance, which the timer's set_load leaves out. Each table has its own load
+# points, so every table is read at that load between its own points, at zero slew, as a
+# timer interpolates it.
+proc at_load {variable_1 index_1 variable_2 index_2 rows load} {
+    if {$variable_1 ne "input_net_transition" || $variable_2 ne "total_output_net_capacitance" || [lindex $index_1 0] != 0} {
+        error "table by $variable_1 {$index_1} and $variable_2 {$index_2}, not from zero slew"
+    }
+    set row [lindex $rows 0]
+    for {set i 0} {$i < [llength $index_2] - 1} {incr i} {
+        set low [lindex $index_2 $i]
+        set high [lindex $index_2 [expr {$i + 1}]]
+        if {$load >= $low - 1e-9 && $load <= $high + 1e-9} {
+            set share [expr {($load - $low) / ($high - $low)}]
+            return [expr {[lindex $row $i] + $share * ([lindex $row [expr {$i + 1}]] - [lindex $row $i])}]
+        }
+    }
+    error "load $load fF outside the table's points {$index_2}"
+}
 foreach point {0 1} {
     set loads {}
     foreach name $outputs {
@@ -491,17 +508,21 @@ foreach point {0 1} {
             if {$point == 0} { judge arcs/$name 0 "table by $variable_1 {$index_1} and $variable_2 {$index_2}, not from zero slew" }
             continue
         }
-        set load [expr {[lindex $index_2 $point] - [attribute [dict get $lib_pins $name] capacitance]}]
+        set total [lindex $index_2 $point]
+        set load [expr {$total - [attribute [dict get $lib_pins $name] capacitance]}]
         set_load [expr {max(0.0, $load)}] [get_ports $name]
-        dict set loads $name [list $load [attribute [lindex $late 0] related_pin]]
+        dict set loads $name [list $load $total [attribute [lindex $late 0] related_pin]]
     }
     read_spef $::env(CHECK_SPEF)
     dict for {name setting} $loads {
-        lassign $setting load clock
+        lassign $setting load total clock
         foreach kind {late early} delay {max min} {
             set timing [lindex [arcs $name $kind] 0]
             foreach edge {rise fall} {
-                set rows [lindex [table $timing cell_$edge] 4]
+                if {[catch {at_load {*}[table $timing cell_$edge] $total} model]} {
+                    judge $kind/$corner/$name/$edge 0 $model
+                    continue
+                }
                 set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay $delay]
                 if {![llength $ends]} {
                     judge $kind/$corner/$name/$edge 0 "no timed path to the port"
@@ -509,7 +530,7 @@ foreach point {0 1} {
                 }
                 set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
                 set derate [dict get $derates $kind cell_delay]
-                compare [format "%s/%s/%s/%s@%.2ffF" $kind $corner $name $edge $load] [expr {[lindex $rows 0 $point] * $derate}] $arrival
+                compare [format "%s/%s/%s/%s@%.2ffF" $kind $corner $name $edge $load] [expr {$model * $derate}] $arrival
             }
         }
     }
