@@ -219,7 +219,7 @@ handoff: $(RESULTS)/final.gds
 	   echo "note: $(TOP).spef serves every corner. The kit has one set of extraction rules, and the final stage and sign-off extract with it at each corner."; \
 	   echo "note: each Liberty model is written in a session of its own corner, in the func mode from $(SDC_FUNC) without its set_driving_cell lines."; \
 	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \
-	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the placed layout, not from this database."; \
+	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the final.def of its build, with the per-instance power of sign-off's power check on the peak workload."; \
 	   echo "files:"; \
 	   cd $(HANDOFF) && find . -type f ! -name 'manifest.txt*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > $(HANDOFF)/manifest.txt.partial
 	@mv $(HANDOFF)/manifest.txt.partial $(HANDOFF)/manifest.txt

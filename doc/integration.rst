@@ -52,11 +52,20 @@ equal to the ones it has just built.
      - VDD and VSS at 1.0 and 1.25 times the peak power, as pictures and as the
        voltage of every node, with ``ir_summary.csv``
 
-The Liberty models are known to differ from the block's own timing at a few inputs
-(``make check-views``). The setup of ``ev_valid`` is 9.2 ps short at SS (5.9 ps at TT,
-4.5 ps at FF), since the model writer misses the worst path through the ingress
-credit adder, so the top must keep that much margin on ``ev_valid``. At ``psel`` and
-``paddr`` the models are up to 12.4 ps pessimistic.
+The Liberty models are known to differ from the sign-off timer's reading of the block at a
+few inputs (``make check-views``, 84 sampled arcs a corner against OpenROAD's timer on the
+final parasitics, 2 ps tolerance). Every clock-to-output arc agrees within 0.8 ps.
+
+- ``ev_valid`` rise setup is too small: 10.3 ps at SS, 6.5 ps at TT, 4.5 ps at FF. The
+  block's worst path from ``ev_valid`` runs through the ingress credit adder, a full
+  adder's carry into its sum (FAx1 CI to CON to SN, arcs that depend on the other
+  inputs' states), to ``u_ingress.credits_used[3]``; both timers read it at 179.6 ps at SS,
+  and the model writer leaves it out. The top must add 11 ps to the model's ``ev_valid``
+  setup at SS (7 ps at TT, 5 ps at FF).
+- ``psel`` and ``paddr`` setup, and ``psel`` and ``dl_ready`` hold, are pessimistic: up to
+  12.2 ps at SS, 6.0 ps at TT and 3.8 ps at FF. The model agrees with the router's own
+  timer there; that timer reads AO332x1's state-dependent arcs slower than the sign-off
+  timer (84.1 against 72.2 ps on the worst ``psel`` path at SS).
 
 Pins
 ----
