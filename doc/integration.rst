@@ -4,7 +4,7 @@ Integration notes
 ``mbp_slice`` is delivered as a hard block for one publish slice of the chip. Sixteen
 copies are placed, each fed by its own matching core on the south side and draining into
 the feed publisher next to it. These notes give what the chip's top level must provide
-and what it receives. Figures are from the routed layout of run r08 (Runs).
+and what it receives. Figures are from the routed layout of release 1.0 (Runs, r11), which is that of run r08.
 
 Views
 -----
@@ -125,6 +125,11 @@ to the block's mean arrival, which the timing models carry.
 The banks are clocked 47 to 52 ps ahead of the registers at FF on a branch of their
 own. ``pclk`` is asynchronous to ``clk``, and ``clk`` must run at least five times as
 fast as ``pclk`` for the register crossing.
+
+Hold inside the block is thin: +4.1 ps at FF, on register pairs behind two clock gates.
+The block's own sign-off reads it alone, with its clock ideal at the port; a top that
+clocks the port with a slower edge or times the block flat with its neighbours must
+check hold inside the block again, since the models carry only the boundary.
 
 Resets
 ------

@@ -133,6 +133,28 @@ the standard cell area without fill, taps and banks.
      -
      -
      - ``r09_drc_windows.rst``
+   * - r10
+     - clean checkout of d393db3, the r06 layout
+     - whole sign-off
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0 (deck: 204)
+     - 4,563.7
+     - 578
+     - ``r10_closure_clean_checkout.rst``
+   * - r11
+     - clean checkout of 3c12cdc (release 1.0), the r06 layout
+     - whole sign-off, release
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0 (deck: 204)
+     - 4,563.7
+     - 578
+     - ``r11_release_1_0.rst``
 
 Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of

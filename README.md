@@ -13,40 +13,42 @@ flat ASAP7 block, with APB registers on a 100 MHz clock of their own.
 Placed cells by unit and the 14 banks numbered by level, from the layout of commit
 2502012 (`make picture`).
 
-The block is **not signed off**. The last whole sign-off run, r08, passes every check
-but one: `drc` fails rule M4.S.2 at the banks' own pins, which the project takes as a
-fault of the sign-off command and lists with its reason under
-[Open items](#open-items).
+The block is **not signed off**. Release 1.0 was built and handed off from commit
+3c12cdc. Its whole sign-off run, r11, passes every check but one: `drc` fails rule
+M4.S.2 at the banks' own pins, which the project takes as a fault of the sign-off
+command and lists with its reason under [Open items](#open-items); so the verdict is
+SIGNOFF OPEN, and the release run is SIGNOFF FAIL (see [Release 1.0](#release-10)).
 
 ## Targets and results
 
-Figures are from the whole sign-off run r08 ([record](runs/r08_closure_signoff.rst)),
-`make signoff` on a clean checkout of commit 62d625d, except where a row names another
-source.
+Figures are from the whole sign-off run r11 ([record](runs/r11_release_1_0.rst)),
+`make signoff` on a clean checkout of commit 3c12cdc, except where a row names another
+source. The layout is that of runs r06, r08 and r10, and every sign-off figure equals
+theirs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +44.0 ps | sign-off r08, `func` at SS |
-| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r08 |
-| Hold | SS and FF | +4.1 ps (FF), +18.8 ps (SS) | sign-off r08 |
-| Scan shift | 100 MHz | setup +623 ps, hold +4.1 ps | sign-off r08, `shift` |
-| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r08, testbench workload run |
-| Event to first delta | at most 9 cycles | 7 cycles | sign-off r08, every run without back-pressure |
-| Cells | at most 45,000 | 22,250 logic cells, 25,555 placed | sign-off r08 |
-| SLVT share | at most 35% of cells | 5.7% of the final netlist | `make check-slvt`, r08 |
-| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r08, `make check-outline` |
-| Port register skew | ASAP7: 5% or 30 ps | 9.7 ps | sign-off r08 |
-| Clock | tree built, slew at most 60 ps | 229 ps insertion at SS, 20.7 ps skew, 32.3 ps slew | sign-off r08 |
-| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.3 to 73.0 ps | `make check-clocks`, r08 |
-| Static drop, sign-off | 2.4% at the workload's power | 1.80% (VSS), 1.33% (VDD) at 63.1 mW | sign-off r08 |
-| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.26% (VSS), 1.66% (VDD) at 78.8 mW | `make ir`, r08 |
-| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r08 |
-| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (204 in 62 windows)**, the command's fault, open | sign-off r08, `make drc-pins`, r09 |
-| LVS | clean | pass | sign-off r08 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r08 |
-| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r08 (equiv, rtl), `make equiv` |
-| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r08 (rebuilt) |
-| Liberty model against the block | own check, 2 ps | **fails**: up to 12.2 ps at SS, `ev_valid` setup 9.2 ps short | `make check-views`, r08 |
+| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +44.0 ps | sign-off r11, `func` at SS |
+| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r11 |
+| Hold | SS and FF | +4.1 ps (FF), +18.8 ps (SS) | sign-off r11 |
+| Scan shift | 100 MHz | setup +623 ps, hold +4.1 ps | sign-off r11, `shift` |
+| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r11, testbench workload run |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r11, every run without back-pressure |
+| Cells | at most 45,000 | 22,250 logic cells, 25,555 placed | sign-off r11 |
+| SLVT share | at most 35% of cells | 5.7% of the final netlist | `make check-slvt`, r11 |
+| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r11, `make check-outline` |
+| Port register skew | ASAP7: 5% or 30 ps | 9.7 ps | sign-off r11 |
+| Clock | tree built, slew at most 60 ps | 229 ps insertion at SS, 20.7 ps skew, 32.3 ps slew | sign-off r11 |
+| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.3 to 73.0 ps | `make check-clocks`, r11 |
+| Static drop, sign-off | 2.4% at the workload's power | 1.80% (VSS), 1.33% (VDD) at 63.1 mW | sign-off r11 |
+| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.26% (VSS), 1.66% (VDD) at 78.8 mW | `make ir`, r11 |
+| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r11 |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (204 in 62 windows)**, the command's fault, open | sign-off r11, `make drc-pins`, r09 |
+| LVS | clean | pass | sign-off r11 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r11 |
+| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r11 (equiv, rtl), `make equiv` |
+| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r11 (rebuilt) |
+| Liberty model against the block | own check, 2 ps | **fails**: `ev_valid` setup 10.3 ps optimistic at SS, `psel` and `paddr` up to 12.2 ps pessimistic; clock to output within 0.8 ps | `make check-views`, r11 |
 
 ## Open items
 
@@ -59,12 +61,16 @@ source.
   ([run r09](runs/r09_drc_windows.rst)) checked 140 of the 308 windows and found no
   other rule; the other 168 windows, mostly over the banks and in the east quarter, are
   not checked.
-- **Liberty models**: the model writer misses the block's worst `ev_valid` setup path by
-  9.2 ps at SS, and is up to 12.4 ps pessimistic at `psel` and `paddr`. The integration
-  notes give the margin that the top must keep. `make check-views` fails on this and
-  stays in as a listed miss.
+- **Liberty models** (listed miss of `make check-views`): the model writer leaves out
+  the block's worst `ev_valid` rise setup path, through a full adder's carry into its
+  sum, so the model's setup there is 10.3 ps short at SS (6.5 at TT, 4.5 at FF). At
+  `psel`, `paddr` and `dl_ready` the models follow the router's timer, which reads
+  AO332x1's state-dependent arcs slower than the sign-off timer, and are up to 12.2 ps
+  pessimistic. OpenROAD's own writer was tried and gives no early clock-to-output arcs,
+  so it does not stand in. The integration notes tell the top to add 11 ps to
+  `ev_valid`'s setup at SS ([run r10](runs/r10_closure_clean_checkout.rst)).
 - **Weaknesses**: hold at FF is thin (+4.1 ps) on register pairs behind two clock gates,
-  and 320 of 578 hold buffers sit on `ev_data` inputs, whose port registers are clocked
+  so a top that times the block flat must check it again; 320 of 578 hold buffers sit on `ev_data` inputs, whose port registers are clocked
   at the late end of the tree ([run r06](runs/r06_placement_repair.rst)). Spreading the
   bank columns over the die was tried and rejected
   ([run r07](runs/r07_bank_columns_spread.rst)), so the east quarter still holds little
@@ -76,10 +82,22 @@ RTL freeze).
 
 ## Release 1.0
 
-Not yet released. The hand-off views build with `make handoff` from the r08 layout and
-the committed views are proved equal to them, but the release run
-(`signoff run signoff/mbp_slice.toml --release` on a clean `make signoff` build) has not
-been run, and a whole run after the renewal of the recorded figures is still to come.
+Release 1.0 is commit 3c12cdc ([record](runs/r11_release_1_0.rst)). On a clean checkout
+with an empty home folder, `make signoff` rebuilt every result, wrote the hand-off
+(`build/flow/handoff`, manifest naming the commit) and ran the sign-off command and the
+project's own checks; then `signoff run signoff/mbp_slice.toml --release` ran on that
+build.
+
+| Run | Verdict |
+|---|---|
+| `make signoff` (r11) | SIGNOFF OPEN: 29 passed; open: drc (the `tool:` row); own checks pass but `check-views` |
+| `--release` (r11) | SIGNOFF FAIL: 29 passed; failed: drc, since a release allows no open row |
+
+What stays open, and why: rule M4.S.2 at the banks' own pins, which the project holds to
+be the sign-off command's fault (its own check `make drc-pins` passes), and the Liberty
+models' differences at four inputs, a listed miss of `make check-views`. The hand-off
+goes to the top from this routed database, and **the block is not signed off**. Later
+commits change only records and documents.
 
 ## Documents
 
