@@ -70,8 +70,8 @@ theirs.
   so it does not stand in. The integration notes tell the top to add 11 ps to
   `ev_valid`'s setup at SS ([run r10](runs/r10_closure_clean_checkout.rst)).
 - **Weaknesses**: hold at FF is thin (+4.1 ps) on register pairs behind two clock gates,
-  so a top that times the block flat must check it again; 320 of 578 hold buffers sit on `ev_data` inputs, whose port registers are clocked
-  at the late end of the tree ([run r06](runs/r06_placement_repair.rst)). Spreading the
+  so a top that times the block flat must check it again; 320 of 578 hold buffers sit
+  on `ev_data` inputs, whose port registers are clocked at the late end of the tree ([run r06](runs/r06_placement_repair.rst)). Spreading the
   bank columns over the die was tried and rejected
   ([run r07](runs/r07_bank_columns_spread.rst)), so the east quarter still holds little
   logic. The idle power is an estimate without activity.
