@@ -82,11 +82,11 @@ RTL freeze).
 
 ## Release 1.0
 
-Release 1.0 is commit 3c12cdc, tagged `release-1.0` ([record](runs/r11_release_1_0.rst)). On a clean checkout
-with an empty home folder, `make signoff` rebuilt every result, wrote the hand-off
-(`build/flow/handoff`, manifest naming the commit) and ran the sign-off command and the
-project's own checks; then `signoff run signoff/mbp_slice.toml --release` ran on that
-build.
+Release 1.0 is commit 3c12cdc, tagged `release-1.0`
+([record](runs/r11_release_1_0.rst)). On a clean checkout with an empty home folder,
+`make signoff` rebuilt every result, wrote the hand-off (`build/flow/handoff`, manifest
+naming the commit) and ran the sign-off command and the project's own checks; then
+`signoff run signoff/mbp_slice.toml --release` ran on that build.
 
 | Run | Verdict |
 |---|---|
