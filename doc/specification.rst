@@ -544,3 +544,15 @@ whole number of eight-row groups (2.16 um each), which gives:
      - 27,210
 
 The starting utilization is then 51.7%.
+
+Sign-off state
+--------------
+
+The design in this specification, built as release 1.0 (commit 3c12cdc, Runs r11), ends
+the whole sign-off in SIGNOFF OPEN, not SIGNOFF PASS: every check passes but ``drc``,
+whose one failing rule, M4.S.2, counts the 24 nm gap that the bank's own LEF draws
+between every fourth signal pin and the end of the bank's M4 supply strip. That row of
+the pending list starts with 'tool:', and the project's marker check (``make
+drc-pins``), which stands in for it, passes. The release run fails on the same row, so
+the block is not signed off. The Liberty models of the hand-off differ from the block at
+four inputs, a listed miss that the integration notes give the top a margin for.
