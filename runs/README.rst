@@ -155,6 +155,17 @@ the standard cell area without fill, taps and banks.
      - 4,563.7
      - 578
      - ``r11_release_1_0.rst``
+   * - r12
+     - the r11 layout, the flow's deck on the whole die, routing layers
+     - DRC
+     -
+     -
+     -
+     -
+     - no rule beyond the sampled windows'
+     -
+     -
+     - ``r12_drc_whole_die.rst``
 
 Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of

@@ -60,7 +60,10 @@ theirs.
   run so far every one has. The deck is sampled: seven more seeds
   ([run r09](runs/r09_drc_windows.rst)) checked 140 of the 308 windows and found no
   other rule; the other 168 windows, mostly over the banks and in the east quarter, are
-  not checked.
+  not checked by sign-off. The flow's own deck ran on M2 to M9 and V3 to V9 over the
+  whole die ([run r12](runs/r12_drc_whole_die.rst)) and found no rule that the sampled
+  windows lack; it does not see the banks' M4, and its front-end, M1, V1 and V2
+  sections did not finish.
 - **Liberty models** (listed miss of `make check-views`): the model writer leaves out
   the block's worst `ev_valid` rise setup path, through a full adder's carry into its
   sum, so the model's setup there is 10.3 ps short at SS (6.5 at TT, 4.5 at FF). At
