@@ -247,22 +247,27 @@ views_check = FLOW_TOP=$(TOP) CHECK_PART=$(2) CHECK_VIEWS=$(1) CHECK_DEF=$(RESUL
 check-views: $(RESULTS)/9_final.odb
 	@mkdir -p $(VIEWS_CHECK) $(LOGS)
 	@$(call model_sdc,$(VIEWS_CHECK)/model.sdc)
-	@failed=""; for part in layout $(HANDOFF_CORNERS); do \
-	    $(call views_check,$(VIEWS_DIR),$$part,$$part); status=$$?; \
-	    grep -E '^(PASS|FAIL|Arcs|  )' $(LOGS)/views_$$part.log; \
-	    if [ $$status -ne 0 ]; then failed="$$failed $$part"; echo "check-views: $$part failed, log in $(LOGS)/views_$$part.log"; fi; \
+	@pids=""; for part in layout $(HANDOFF_CORNERS); do \
+	    $(call views_check,$(VIEWS_DIR),$$part,$$part) & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- layout $(HANDOFF_CORNERS); for pid in $$pids; do \
+	    wait $$pid; status=$$?; \
+	    grep -E '^(PASS|FAIL|Arcs|  )' $(LOGS)/views_$$1.log; \
+	    if [ $$status -ne 0 ]; then failed="$$failed $$1"; echo "check-views: $$1 failed, log in $(LOGS)/views_$$1.log"; fi; \
+	    shift; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-views: failed at$$failed"; exit 1; fi; \
 	echo "check-views: the views in $(VIEWS_DIR) agree with the block"
 
 # Bad inputs, which the check must reject by the arc or pin that was changed: the Liberty
-# model at SS with one setup value moved, the same model with one clock to output table
-# moved, and the LEF with one pin moved a track
+# model at SS with one setup value moved, the same model with one hold table wrong at its
+# last index alone, the same model with one clock to output table moved, and the LEF with
+# one pin moved a track
 check-views-rejects: $(RESULTS)/9_final.odb
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD) $(LOGS)
 	@$(call model_sdc,$(VIEWS_CHECK)/model.sdc)
 	@cp $(addprefix $(VIEWS_DIR)/,$(VIEWS)) $(VIEWS_BAD)/
-	@for case in changed_arc:$(TOP)_SS.lib:SS changed_output:$(TOP)_SS.lib:SS moved_pin:$(TOP).lef:layout; do \
+	@for case in changed_arc:$(TOP)_SS.lib:SS changed_last:$(TOP)_SS.lib:SS changed_output:$(TOP)_SS.lib:SS moved_pin:$(TOP).lef:layout; do \
 	    name=$${case%%:*}; file=$$(echo $$case | cut -d: -f2); part=$${case##*:}; \
 	    cp $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_BAD)/; \
 	    changed=$$(python3 tests/cases/views_$$name.py $(VIEWS_DIR)/$$file $(VIEWS_BAD)/$$file) || exit 1; \
@@ -273,7 +278,7 @@ check-views-rejects: $(RESULTS)/9_final.odb
 	    grep -E '^FAIL' $(LOGS)/views_bad_$$name.log | grep -qF "$${changed%% *}" || \
 	        { echo "check-views-rejects: the $$name case failed, but not at what was changed; log in $(LOGS)/views_bad_$$name.log"; exit 1; }; \
 	done
-	@echo "check-views-rejects: the check rejected all three bad inputs"
+	@echo "check-views-rejects: the check rejected all four bad inputs"
 
 .PHONY: views check-views check-views-rejects
 

@@ -412,51 +412,106 @@ foreach name $signals {
 judge lib_coverage/$corner [expr {![llength $uncovered] && ![llength $surplus]}] \
     "[llength $signals] ports, [llength $uncovered] arcs missing or on another clock[listed $uncovered], [llength $surplus] arcs without a timed path[listed $surplus]"
 
-# Sampled arcs against the timer, within the tolerance
+# Arcs against the timer, within the tolerance: every setup and hold table, and a sample
+# of the clock to output tables
 set tolerance 2.0
-set inputs {ev_valid ev_data[0] ev_data[105] dl_ready psel paddr[2] pwdata[0]}
+set inputs {}
+foreach name $signals {
+    if {[llength [arcs $name setup]] || [llength [arcs $name hold]]} { lappend inputs $name }
+}
 set outputs {ev_ready dl_valid dl_data[0] dl_data[110] prdata[0] prdata[31] pready}
 set compared {}
 proc compare {name model block} {
     set difference [expr {$model - $block}]
-    lappend ::compared [format "  %-28s %10.2f %10.2f %8.2f" $name $model $block $difference]
+    lappend ::compared [format "  %-40s %10.2f %10.2f %8.2f" $name $model $block $difference]
     if {abs($difference) > $::tolerance} {
         judge $name 0 [format "model %.2f ps, block %.2f ps" $model $block]
     }
 }
 
-# Setup and hold at an input: with no input delay and an ideal clock at the port, the
-# model's margin is the table's first entry, at zero clock and data slew.
+# Setup and hold at an input, at the four corners of each table: the first and the last
+# related pin transition, set at the clock port, by the first and the last constrained
+# pin transition, set at the input. With no input delay and an ideal clock at the port, the
+# model's setup is the period less the worst slack of the paths that the input launches on
+# that edge to its clock, and its hold the worst hold slack negated. All inputs of one kind
+# and edge are timed at once, each at its own table's transition.
+set tables {}
 foreach name $inputs {
-    set setup [arcs $name setup]
-    set hold [arcs $name hold]
-    if {[llength $setup] != 1 || [llength $hold] != 1} {
-        judge arcs/$name 0 "[llength $setup] setup and [llength $hold] hold arcs"
-        continue
-    }
-    set clock [attribute [lindex $setup 0] related_pin]
-    set period [get_property [get_clocks $clock] period]
-    set_input_delay -clock $clock 0 [get_ports $name]
-    foreach kind {setup hold} timing [list [lindex $setup 0] [lindex $hold 0]] {
+    foreach kind {setup hold} {
+        set found [arcs $name $kind]
+        if {[llength $found] > 1} {
+            judge arcs/$name 0 "[llength $found] $kind arcs"
+            continue
+        }
+        if {![llength $found]} continue
+        set timing [lindex $found 0]
+        set clock [attribute $timing related_pin]
+        if {[llength [get_clocks -quiet $clock]] != 1} {
+            judge arcs/$name 0 "$kind arc related to $clock, which is no clock of the block"
+            continue
+        }
         foreach edge {rise fall} {
             lassign [table $timing ${edge}_constraint] variable_1 index_1 variable_2 index_2 rows
             if {$variable_1 ne "related_pin_transition" || $variable_2 ne "constrained_pin_transition"
-                || [lindex $index_1 0] != 0 || [lindex $index_2 0] != 0} {
-                judge $kind/$corner/$name/$edge 0 "table by $variable_1 {$index_1} and $variable_2 {$index_2}, not from zero slew"
+                || [llength $index_1] < 2 || [llength $index_2] < 2
+                || [llength $rows] != [llength $index_1] || [llength [lindex $rows 0]] != [llength $index_2]} {
+                judge $kind/$corner/$name/$edge 0 "table by $variable_1 {$index_1} and $variable_2 {$index_2} with [llength $rows] rows"
                 continue
             }
-            set delay [expr {$kind eq "setup" ? "max" : "min"}]
-            set ends [find_timing_paths -${edge}_from [get_ports $name] -to [get_clocks $clock] -path_delay $delay]
-            if {![llength $ends]} {
-                judge $kind/$corner/$name/$edge 0 "no timed path from the port"
-                continue
-            }
-            set slack [get_property [lindex $ends 0] slack]
-            set block_margin [expr {$kind eq "setup" ? $period - $slack : -$slack}]
-            compare $kind/$corner/$name/$edge [lindex $rows 0 0] $block_margin
+            dict set tables $kind $edge $name [list $clock $index_1 $index_2 $rows]
         }
     }
 }
+foreach name $inputs {
+    set clocks_of [lsort -unique [lmap kind {setup hold} { expr {[llength [arcs $name $kind]] ? [attribute [lindex [arcs $name $kind] 0] related_pin] : [continue]} }]]
+    foreach clock $clocks_of {
+        if {[llength [get_clocks -quiet $clock]] == 1} { set_input_delay -clock $clock 0 [get_ports $name] }
+    }
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    dict set clock_ports [get_name $clock] [get_ports [get_full_name [get_property $clock sources]]]
+}
+set corners_of_table {{0 0 first first} {0 end first last} {end 0 last first} {end end last last}}
+dict for {kind by_edge} $tables {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    dict for {edge by_name} $by_edge {
+        foreach point $corners_of_table {
+            lassign $point at_1 at_2 name_1 name_2
+            set clock_slew {}
+            dict for {name entry} $by_name {
+                lassign $entry clock index_1 index_2 rows
+                dict lappend clock_slew $clock [lindex $index_1 $at_1]
+                set_input_transition [lindex $index_2 $at_2] [get_ports $name]
+            }
+            set agreed 1
+            dict for {clock slews} $clock_slew {
+                if {[llength [lsort -unique -real $slews]] != 1} {
+                    judge $kind/$corner/$edge/$name_1 0 "the tables on $clock disagree on the $name_1 related pin transition: [lsort -unique -real $slews]"
+                    set agreed 0
+                    continue
+                }
+                set_input_transition [lindex $slews 0] [dict get $clock_ports $clock]
+            }
+            if {!$agreed} continue
+            dict for {name entry} $by_name {
+                lassign $entry clock index_1 index_2 rows
+                set label [format "%s/%s/%s/%s@%s,%s" $kind $corner $name $edge [lindex $index_1 $at_1] [lindex $index_2 $at_2]]
+                set ends [find_timing_paths -${edge}_from [get_ports $name] -to [get_clocks $clock] -path_delay $delay]
+                if {![llength $ends]} {
+                    judge $label 0 "no timed path from the port"
+                    continue
+                }
+                set slack [get_property [lindex $ends 0] slack]
+                set block_margin [expr {$kind eq "setup" ? [get_property [get_clocks $clock] period] - $slack : -$slack}]
+                compare $label [lindex $rows $at_1 $at_2] $block_margin
+            }
+        }
+    }
+}
+set_input_transition 0 [get_ports $inputs]
+dict for {clock port} $clock_ports { set_input_transition 0 $port }
+set constraint_count [llength $compared]
 
 # Clock to output: the model's delay arcs carry no derate, since the top derates them as it
 # does any cell's, so they are compared times the constraints' own cell and net derate.
@@ -537,10 +592,11 @@ foreach point {0 1} {
 }
 
 puts [format "Arcs at %s against the block, in ps, tolerance %.1f ps:" $corner $tolerance]
-puts [format "  %-28s %10s %10s %8s" arc model block diff]
+puts [format "  %-40s %10s %10s %8s" arc model block diff]
 foreach line $compared { puts $line }
 set worst 0.0
 foreach line $compared { set worst [expr {max($worst, abs([lindex $line end]))}] }
-judge arcs/$corner [expr {[llength $compared] > 0 && $worst <= $tolerance}] \
-    [format "%d arcs compared, largest difference %.2f ps" [llength $compared] $worst]
+judge arcs/$corner [expr {$constraint_count > 0 && [llength $compared] > $constraint_count && $worst <= $tolerance}] \
+    [format "%d setup and hold points of %d inputs and %d clock to output points compared, largest difference %.2f ps" \
+        $constraint_count [llength $inputs] [expr {[llength $compared] - $constraint_count}] $worst]
 finish
