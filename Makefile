@@ -185,6 +185,13 @@ HANDOFF_RUN = HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) FLOW_TOP=$(TOP) 
 # The models' constraints: the functional mode without its driving cells
 model_sdc = grep -v '^set_driving_cell' $(SDC_FUNC) > $(1)
 
+# Each model as the router's writer gives it, with its setup and hold tables then measured
+# again on the block's own timer at every point of each table, a corner a session
+MODEL_WORK = $(FLOW_BUILD)/model
+model_constraints = FLOW_TOP=$(TOP) MODEL_CORNER=$(1) MODEL_DEF=$(RESULTS)/final.def MODEL_SPEF=$(RESULTS)/final.spef \
+    MODEL_SDC=$(HANDOFF)/model.sdc MODEL_ARCS=$(MODEL_WORK)/arcs_$(1).tsv MODEL_VALUES=$(MODEL_WORK)/values_$(1).tsv \
+    $(VIEWER_RUN) flow/model_constraints.tcl
+
 # The small text views, also committed under views/
 VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.csv $(TOP)_bumps.csv
 
@@ -193,11 +200,27 @@ handoff: $(RESULTS)/final.gds
 	    "run make ir first, or give their folder as HANDOFF_IR_DIR"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
 	@$(call model_sdc,$(HANDOFF)/model.sdc)
+	@rm -rf $(MODEL_WORK) && mkdir -p $(MODEL_WORK)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: timing model at $$corner"; \
-	    HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/model.sdc $(HANDOFF_RUN) > $(LOGS)/handoff_$$corner.log 2>&1 || \
-	        { tail -n 20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	    HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(MODEL_WORK) FLOW_TOP=$(TOP) \
+	        $(PNR_RUN) flow/handoff.tcl \
+	        > $(LOGS)/handoff_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	    if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/handoff_$$corner.log; then echo "handoff: a constraint names what the design lacks"; exit 1; fi; \
+	    python3 flow/model_tables.py arcs $(MODEL_WORK)/$(TOP)_$$corner.lib $(MODEL_WORK)/arcs_$$corner.tsv || exit 1; \
+	done
+	@pids=""; for corner in $(HANDOFF_CORNERS); do \
+	    $(call model_constraints,$$corner) > $(LOGS)/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(HANDOFF_CORNERS); for pid in $$pids; do \
+	    wait $$pid || { failed="$$failed $$1"; tail -n 20 $(LOGS)/model_$$1.log; }; \
+	    if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/model_$$1.log; then failed="$$failed $$1"; fi; shift; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: the setup and hold tables failed at$$failed"; exit 1; fi
+	@for corner in $(HANDOFF_CORNERS); do \
+	    grep -E '^Model: [A-Z]+, [0-9]+ tables' $(LOGS)/model_$$corner.log; \
+	    python3 flow/model_tables.py write $(MODEL_WORK)/$(TOP)_$$corner.lib $(MODEL_WORK)/values_$$corner.tsv \
+	        $(HANDOFF)/$(TOP)_$$corner.lib || exit 1; \
 	done
 	@for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
 	    HANDOFF_VIEW=sdc HANDOFF_MODE=$${mode%%:*} HANDOFF_SDC=$${mode#*:} $(HANDOFF_RUN) > $(LOGS)/handoff_$${mode%%:*}.log 2>&1 || \
@@ -218,6 +241,7 @@ handoff: $(RESULTS)/final.gds
 	   echo "corners: $(HANDOFF_CORNERS)"; \
 	   echo "note: $(TOP).spef serves every corner. The kit has one set of extraction rules, and the final stage and sign-off extract with it at each corner."; \
 	   echo "note: each Liberty model is written in a session of its own corner, in the func mode from $(SDC_FUNC) without its set_driving_cell lines."; \
+	   echo "note: each model's setup and hold tables are measured again on the block's timer with the final parasitics, at every point of each table, with no input delay and no clock uncertainty (flow/model_constraints.tcl)."; \
 	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \
 	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the final.def of its build, with the per-instance power of sign-off's power check on the peak workload."; \
 	   echo "files:"; \
