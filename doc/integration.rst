@@ -4,7 +4,8 @@ Integration notes
 ``mbp_slice`` is delivered as a hard block for one publish slice of the chip. Sixteen
 copies are placed, each fed by its own matching core on the south side and draining into
 the feed publisher next to it. These notes give what the chip's top level must provide
-and what it receives. Figures are from the routed layout of release 1.0 (Runs, r11), which is that of run r08.
+and what it receives. Figures are from the routed layout of releases 1.0 and 1.1 (Runs,
+r11 and r13), which is that of run r08.
 
 Views
 -----
@@ -52,20 +53,47 @@ equal to the ones it has just built.
      - VDD and VSS at 1.0 and 1.25 times the peak power, as pictures and as the
        voltage of every node, with ``ir_summary.csv``
 
-The Liberty models are known to differ from the sign-off timer's reading of the block at a
-few inputs (``make check-views``, 84 sampled arcs a corner against OpenROAD's timer on the
-final parasitics, 2 ps tolerance). Every clock-to-output arc agrees within 0.8 ps.
+Each Liberty model keeps the clock-to-output arcs of the router's model writer, and its
+setup and hold tables are measured again on the block's own timer (OpenROAD on the final
+parasitics, as sign-off times the block) at every point of each table, with no input delay
+and no clock uncertainty, which the top applies itself. ``make check-views`` holds every
+setup and hold table of all 133 timed inputs to the block at the four corners of the
+table (the first and the last clock transition by the first and the last input
+transition, 2,112 points a corner), and 56 clock-to-output points of seven outputs, with a
+tolerance of 2 ps. Its largest differences, model against block (Runs, r13):
 
-- ``ev_valid`` rise setup is too small: 10.3 ps at SS, 6.5 ps at TT, 4.5 ps at FF. The
-  block's worst path from ``ev_valid`` runs through the ingress credit adder, a full
-  adder's carry into its sum (FAx1 CI to CON to SN, arcs that depend on the other
-  inputs' states), to ``u_ingress.credits_used[3]``; both timers read it at 179.6 ps at SS,
-  and the model writer leaves it out. The top must add 11 ps to the model's ``ev_valid``
-  setup at SS (7 ps at TT, 5 ps at FF).
-- ``psel`` and ``paddr`` setup, and ``psel`` and ``dl_ready`` hold, are pessimistic: up to
-  12.2 ps at SS, 6.0 ps at TT and 3.8 ps at FF. The model agrees with the router's own
-  timer there; that timer reads AO332x1's state-dependent arcs slower than the sign-off
-  timer (84.1 against 72.2 ps on the worst ``psel`` path at SS).
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup and hold, 2,112 points
+     - Clock to output, 56 points
+   * - SS
+     - 0.01 ps
+     - 0.74 ps
+   * - TT
+     - 0.01 ps
+     - 0.62 ps
+   * - FF
+     - 0.01 ps
+     - 0.46 ps
+
+The stage and the check time the block with the same timer, in different ways (one path
+search for all inputs against one search an input), so the first column shows that the
+tables hold what the block's own timing gives at those points; it says nothing about a
+difference between that timer and the top's.
+
+The models of release 1.0 took their setup and hold tables from the writer, which left
+out ``ev_valid``'s worst rising path (10.5 ps too small at SS) and read ``psel``,
+``paddr`` and ``dl_ready`` up to 13.1 ps pessimistic; the top needs no margin of its own
+for either with release 1.1.
+
+The two resets are bounded inside the block by a maximum delay from the port that ignores
+clock latency (800 ps for ``rst_n``, 2 ns for ``presetn``), and the models carry that bound
+as each reset's setup against its clock: at SS, 77.2 ps for ``rst_n`` and 8,049.6 ps for
+``presetn`` at its 10 ns period, which asks ``presetn`` to arrive within about 1.95 ns of
+the ``pclk`` edge. A Liberty setup counts the clock's arrival at the block's pin, which
+the bound does not, so the top should keep its own bound on both reset wires as well.
 
 Pins
 ----
