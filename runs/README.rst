@@ -166,6 +166,17 @@ the standard cell area without fill, taps and banks.
      -
      -
      - ``r12_drc_whole_die.rst``
+   * - r13
+     - clean checkout of a16e3d1 (release 1.1), the r06 layout
+     - whole sign-off, release
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0 (deck: 204)
+     - 4,563.7
+     - 578
+     - ``r13_release_1_1.rst``
 
 Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of

@@ -13,42 +13,44 @@ flat ASAP7 block, with APB registers on a 100 MHz clock of their own.
 Placed cells by unit and the 14 banks numbered by level, from the layout of commit
 2502012 (`make picture`).
 
-The block is **not signed off**. Release 1.0 was built and handed off from commit
-3c12cdc. Its whole sign-off run, r11, passes every check but one: `drc` fails rule
-M4.S.2 at the banks' own pins, which the project takes as a fault of the sign-off
-command and lists with its reason under [Open items](#open-items); so the verdict is
-SIGNOFF OPEN, and the release run is SIGNOFF FAIL (see [Release 1.0](#release-10)).
+The block is **not signed off**. Release 1.1 is commit a16e3d1 (tag `release-1.1`):
+the same routed database as release 1.0 (commit 3c12cdc), handed off with Liberty
+models whose setup and hold tables are measured on the block's own timer. Its whole
+sign-off run, r13, passes every check but one: `drc` fails rule M4.S.2 at the banks'
+own pins, which the project takes as a fault of the sign-off command and lists with its
+reason under [Open items](#open-items); so the verdict is SIGNOFF OPEN, and the release
+run is SIGNOFF FAIL (see [Releases](#releases)).
 
 ## Targets and results
 
-Figures are from the whole sign-off run r11 ([record](runs/r11_release_1_0.rst)),
-`make signoff` on a clean checkout of commit 3c12cdc, except where a row names another
-source. The layout is that of runs r06, r08 and r10, and every sign-off figure equals
-theirs.
+Figures are from the whole sign-off run r13 ([record](runs/r13_release_1_1.rst)),
+`make signoff` on a clean checkout of commit a16e3d1, except where a row names another
+source. The layout is that of runs r06, r08, r10 and r11 (the same `final.def`), and
+every sign-off figure equals theirs.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +44.0 ps | sign-off r11, `func` at SS |
-| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r11 |
-| Hold | SS and FF | +4.1 ps (FF), +18.8 ps (SS) | sign-off r11 |
-| Scan shift | 100 MHz | setup +623 ps, hold +4.1 ps | sign-off r11, `shift` |
-| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r11, testbench workload run |
-| Event to first delta | at most 9 cycles | 7 cycles | sign-off r11, every run without back-pressure |
-| Cells | at most 45,000 | 22,250 logic cells, 25,555 placed | sign-off r11 |
-| SLVT share | at most 35% of cells | 5.7% of the final netlist | `make check-slvt`, r11 |
-| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r11, `make check-outline` |
-| Port register skew | ASAP7: 5% or 30 ps | 9.7 ps | sign-off r11 |
-| Clock | tree built, slew at most 60 ps | 229 ps insertion at SS, 20.7 ps skew, 32.3 ps slew | sign-off r11 |
-| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.3 to 73.0 ps | `make check-clocks`, r11 |
-| Static drop, sign-off | 2.4% at the workload's power | 1.80% (VSS), 1.33% (VDD) at 63.1 mW | sign-off r11 |
-| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.26% (VSS), 1.66% (VDD) at 78.8 mW | `make ir`, r11 |
-| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r11 |
-| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (204 in 62 windows)**, the command's fault, open | sign-off r11, `make drc-pins`, r09 |
-| LVS | clean | pass | sign-off r11 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r11 |
-| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r11 (equiv, rtl), `make equiv` |
-| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r11 (rebuilt) |
-| Liberty model against the block | own check, 2 ps | **fails**: `ev_valid` setup 10.3 ps optimistic at SS, `psel` and `paddr` up to 12.2 ps pessimistic; clock to output within 0.8 ps | `make check-views`, r11 |
+| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +44.0 ps | sign-off r13, a16e3d1, `func` at SS |
+| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r13, a16e3d1 |
+| Hold | SS and FF | +4.1 ps (FF), +18.8 ps (SS) | sign-off r13, a16e3d1 |
+| Scan shift | 100 MHz | setup +623 ps, hold +4.1 ps | sign-off r13, a16e3d1, `shift` |
+| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r13, a16e3d1, testbench workload run |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r13, a16e3d1, every run without back-pressure |
+| Cells | at most 45,000 | 22,250 logic cells, 25,555 placed | sign-off r13, a16e3d1 |
+| SLVT share | at most 35% of cells | 5.7% of the final netlist | `make check-slvt`, r13, a16e3d1 |
+| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r13 and `make check-outline`, a16e3d1 |
+| Port register skew | ASAP7: 5% or 30 ps | 9.7 ps | sign-off r13, a16e3d1 |
+| Clock | tree built, slew at most 60 ps | 229 ps insertion at SS, 20.7 ps skew, 32.3 ps slew | sign-off r13, a16e3d1 |
+| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.3 to 73.0 ps | `make check-clocks`, r13, a16e3d1 |
+| Static drop, sign-off | 2.4% at the workload's power | 1.80% (VSS), 1.33% (VDD) at 63.1 mW | sign-off r13, a16e3d1 |
+| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.26% (VSS), 1.66% (VDD) at 78.8 mW | `make ir`, r13, a16e3d1 |
+| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r13, a16e3d1 |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (204 in 62 windows)**, the command's fault, open | sign-off r13 and `make drc-pins`, a16e3d1; r09 on the same layout (commit 2502012) |
+| LVS | clean | pass | sign-off r13, a16e3d1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r13, a16e3d1 |
+| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r13 (equiv, rtl), a16e3d1; `make equiv` in CI |
+| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r13 (rebuilt), a16e3d1 |
+| Liberty model against the block | own check, 2 ps, every setup and hold table at its four corners | within 0.01 ps on 2,112 setup and hold points a corner; clock to output within 0.74, 0.62 and 0.46 ps at SS, TT and FF | `make check-views`, r13, a16e3d1 |
 
 ## Open items
 
@@ -64,14 +66,14 @@ theirs.
   whole die ([run r12](runs/r12_drc_whole_die.rst)) and found no rule that the sampled
   windows lack; it does not see the banks' M4, and its front-end, M1, V1 and V2
   sections did not finish.
-- **Liberty models** (listed miss of `make check-views`): the model writer leaves out
-  the block's worst `ev_valid` rise setup path, through a full adder's carry into its
-  sum, so the model's setup there is 10.3 ps short at SS (6.5 at TT, 4.5 at FF). At
-  `psel`, `paddr` and `dl_ready` the models follow the router's timer, which reads
-  AO332x1's state-dependent arcs slower than the sign-off timer, and are up to 12.2 ps
-  pessimistic. OpenROAD's own writer was tried and gives no early clock-to-output arcs,
-  so it does not stand in. The integration notes tell the top to add 11 ps to
-  `ev_valid`'s setup at SS ([run r10](runs/r10_closure_clean_checkout.rst)).
+- **Liberty models**: the setup and hold tables are measured with the timer that
+  `make check-views` then holds them to, OpenROAD's on the flow's final parasitics, and
+  are not compared with sign-off's run of the timer on its own extraction. The
+  clock-to-output arcs stay the writer's and are compared at seven of the 156 timed
+  outputs, at zero clock slew and two loads. The models carry the
+  resets' maximum-delay bounds as setup against the clock at the block's pin, which
+  the bounds do not count, so the integration notes ask the top to keep its own bound
+  on both reset wires.
 - **Weaknesses**: hold at FF is thin (+4.1 ps) on register pairs behind two clock gates,
   so a top that times the block flat must check it again; 320 of 578 hold buffers sit
   on `ev_data` inputs, whose port registers are clocked at the late end of the tree ([run r06](runs/r06_placement_repair.rst)). Spreading the
@@ -83,24 +85,44 @@ The RTL is frozen at commit cf1b106, with the outline fixed at a die of
 214.272 x 133.920 um and a core of 209.952 x 129.600 um (specification, section
 RTL freeze).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3c12cdc, tagged `release-1.0`
-([record](runs/r11_release_1_0.rst)). On a clean checkout with an empty home folder,
-`make signoff` rebuilt every result, wrote the hand-off (`build/flow/handoff`, manifest
-naming the commit) and ran the sign-off command and the project's own checks; then
-`signoff run signoff/mbp_slice.toml --release` ran on that build.
+Each release is one commit, built by `make signoff` on a clean checkout with an empty
+home folder, which rebuilds every result, writes the hand-off (`build/flow/handoff`,
+manifest naming the commit) and runs the sign-off command and the project's own checks;
+then `signoff run signoff/mbp_slice.toml --release` runs on that build. Both releases
+hand off the same routed database (`9_final.odb`, sha256 2e165c61...).
+
+### Release 1.1
+
+Commit a16e3d1, tag `release-1.1` ([record](runs/r13_release_1_1.rst)). It changes the
+hand-off's Liberty models only: their setup and hold tables are measured on the block's
+own timer at every point of each table, and `make check-views` holds every table at its
+four corners.
+
+| Run | Verdict |
+|---|---|
+| `make signoff` (r13) | SIGNOFF OPEN: 29 passed; open: drc (the `tool:` row); every own check passes, `check-views` among them |
+| `--release` (r13) | SIGNOFF FAIL: 29 passed; failed: drc, since a release allows no open row |
+
+### Release 1.0
+
+Commit 3c12cdc, tag `release-1.0` ([record](runs/r11_release_1_0.rst)).
 
 | Run | Verdict |
 |---|---|
 | `make signoff` (r11) | SIGNOFF OPEN: 29 passed; open: drc (the `tool:` row); own checks pass but `check-views` |
 | `--release` (r11) | SIGNOFF FAIL: 29 passed; failed: drc, since a release allows no open row |
 
-What stays open, and why: rule M4.S.2 at the banks' own pins, which the project holds to
-be the sign-off command's fault (its own check `make drc-pins` passes), and the Liberty
-models' differences at four inputs, a listed miss of `make check-views`. The hand-off
-goes to the top from this routed database, and **the block is not signed off**. Later
-commits change only records and documents.
+Its Liberty models took their setup and hold tables from the router's writer, which
+left out `ev_valid`'s worst rising setup path (10.5 ps short at SS) and was up to
+13.1 ps pessimistic at `psel` and `paddr`; the checks of release 1.1 fail those models
+at 363 points.
+
+What stays open in both, and why: rule M4.S.2 at the banks' own pins, which the project
+holds to be the sign-off command's fault (its own check `make drc-pins` passes). The
+hand-off goes to the top from this routed database, and **the block is not signed
+off**.
 
 ## Documents
 
@@ -128,7 +150,7 @@ Python 3.
 | `make gds` | The whole flow to a merged GDS |
 | `make signoff` | The flow from a clean checkout to GDS, drop maps and hand-off, then `signoff` and the project's own checks |
 | `make ir` | Static drop of both rails at 1.0 and 1.25 times the workload's power, with maps, from sign-off's power check |
-| `make handoff` | One folder from one routed database: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC by mode, pin order, bump map, drop maps and a manifest |
+| `make handoff` | One folder from one routed database: GDS, netlist, LEF, Liberty at SS, TT and FF (setup and hold measured on the block's timer), SPEF, SDC by mode, pin order, bump map, drop maps and a manifest |
 | `make views` | Copies the small text views of the last hand-off into `views/` for committing |
 | `make check-views`, `make drc-pins` | The Liberty, LEF, pin order and bump map held to the block; the M4.S.2 markers held to the bank pins |
 | `make xcheck`, `make scan-flush` | Four-state reset check of the RTL, scan flush of the final netlist |
