@@ -412,14 +412,17 @@ foreach name $signals {
 judge lib_coverage/$corner [expr {![llength $uncovered] && ![llength $surplus]}] \
     "[llength $signals] ports, [llength $uncovered] arcs missing or on another clock[listed $uncovered], [llength $surplus] arcs without a timed path[listed $surplus]"
 
-# Arcs against the timer, within the tolerance: every setup and hold table, and a sample
-# of the clock to output tables
+# Arcs against the timer, within the tolerance: every setup and hold table, and every
+# clock to output table
 set tolerance 2.0
 set inputs {}
 foreach name $signals {
     if {[llength [arcs $name setup]] || [llength [arcs $name hold]]} { lappend inputs $name }
 }
-set outputs {ev_ready dl_valid dl_data[0] dl_data[110] prdata[0] prdata[31] pready}
+set outputs {}
+foreach name $signals {
+    if {[llength [arcs $name late]] || [llength [arcs $name early]]} { lappend outputs $name }
+}
 set compared {}
 proc compare {name model block} {
     set difference [expr {$model - $block}]
@@ -532,60 +535,94 @@ foreach side {early late} {
 
 # Each output is timed at two loads of its late rising table, since a load set after the
 # parasitics takes effect only once they are read again. A table's load counts the port's
-# own pin capacitance, which the timer's set_load leaves out. Each table has its own load
-# points, so every table is read at that load between its own points, at zero slew, as a
-# timer interpolates it.
-proc at_load {variable_1 index_1 variable_2 index_2 rows load} {
-    if {$variable_1 ne "input_net_transition" || $variable_2 ne "total_output_net_capacitance" || [lindex $index_1 0] != 0} {
-        error "table by $variable_1 {$index_1} and $variable_2 {$index_2}, not from zero slew"
-    }
-    set row [lindex $rows 0]
-    for {set i 0} {$i < [llength $index_2] - 1} {incr i} {
-        set low [lindex $index_2 $i]
-        set high [lindex $index_2 [expr {$i + 1}]]
-        if {$load >= $low - 1e-9 && $load <= $high + 1e-9} {
-            set share [expr {($load - $low) / ($high - $low)}]
-            return [expr {[lindex $row $i] + $share * ([lindex $row [expr {$i + 1}]] - [lindex $row $i])}]
+# own pin capacitance, which the timer's set_load leaves out. Each is timed at the first
+# and the last clock transition of that table too, set at the clock port. Each table has
+# its own points, so every table is read between its own points, as a timer interpolates
+# it.
+proc between {index value} {
+    for {set i 0} {$i < [llength $index] - 1} {incr i} {
+        set low [lindex $index $i]
+        set high [lindex $index [expr {$i + 1}]]
+        if {$value >= $low - 1e-9 && $value <= $high + 1e-9} {
+            return [list $i [expr {($value - $low) / ($high - $low)}]]
         }
     }
-    error "load $load fF outside the table's points {$index_2}"
+    error "$value outside the table's points {$index}"
 }
-foreach point {0 1} {
-    set loads {}
+proc at_point {variable_1 index_1 variable_2 index_2 rows slew load} {
+    if {$variable_1 ne "input_net_transition" || $variable_2 ne "total_output_net_capacitance"} {
+        error "table by $variable_1 {$index_1} and $variable_2 {$index_2}"
+    }
+    lassign [between $index_1 $slew] i share_1
+    lassign [between $index_2 $load] j share_2
+    set value 0.0
+    foreach di {0 1} weight_1 [list [expr {1 - $share_1}] $share_1] {
+        foreach dj {0 1} weight_2 [list [expr {1 - $share_2}] $share_2] {
+            set entry [lindex $rows [expr {min($i + $di, [llength $index_1] - 1)}] [expr {min($j + $dj, [llength $index_2] - 1)}]]
+            set value [expr {$value + $weight_1 * $weight_2 * $entry}]
+        }
+    }
+    return $value
+}
+foreach slew_point {first last} {
+    # The clock transition of this point: the first or the last of each output's late
+    # rising table, which the outputs of one clock must share
+    set clock_slew {}
     foreach name $outputs {
         set late [arcs $name late]
-        if {[llength $late] != 1 || [llength [arcs $name early]] != 1} {
-            if {$point == 0} { judge arcs/$name 0 "[llength $late] late and [llength [arcs $name early]] early clock to output arcs" }
-            continue
-        }
-        lassign [table [lindex $late 0] cell_rise] variable_1 index_1 variable_2 index_2
-        if {$variable_1 ne "input_net_transition" || $variable_2 ne "total_output_net_capacitance" || [lindex $index_1 0] != 0} {
-            if {$point == 0} { judge arcs/$name 0 "table by $variable_1 {$index_1} and $variable_2 {$index_2}, not from zero slew" }
-            continue
-        }
-        set total [lindex $index_2 $point]
-        set load [expr {$total - [attribute [dict get $lib_pins $name] capacitance]}]
-        set_load [expr {max(0.0, $load)}] [get_ports $name]
-        dict set loads $name [list $load $total [attribute [lindex $late 0] related_pin]]
+        if {[llength $late] != 1} continue
+        lassign [table [lindex $late 0] cell_rise] variable_1 index_1
+        dict lappend clock_slew [attribute [lindex $late 0] related_pin] [lindex $index_1 [expr {$slew_point eq "first" ? 0 : "end"}]]
     }
-    read_spef $::env(CHECK_SPEF)
-    dict for {name setting} $loads {
-        lassign $setting load total clock
-        foreach kind {late early} delay {max min} {
-            set timing [lindex [arcs $name $kind] 0]
-            foreach edge {rise fall} {
-                if {[catch {at_load {*}[table $timing cell_$edge] $total} model]} {
-                    judge $kind/$corner/$name/$edge 0 $model
-                    continue
+    set agreed 1
+    dict for {clock slews} $clock_slew {
+        if {[llength [lsort -unique -real $slews]] != 1} {
+            judge clock_to_output/$corner/$clock/$slew_point 0 "the tables on $clock disagree on the $slew_point clock transition: [lsort -unique -real $slews]"
+            set agreed 0
+            continue
+        }
+        dict set clock_slew $clock [lindex $slews 0]
+        set_input_transition [lindex $slews 0] [dict get $clock_ports $clock]
+    }
+    if {!$agreed} continue
+    foreach point {0 1} {
+        set loads {}
+        foreach name $outputs {
+            set late [arcs $name late]
+            if {[llength $late] != 1 || [llength [arcs $name early]] != 1} {
+                if {$point == 0 && $slew_point eq "first"} { judge arcs/$name 0 "[llength $late] late and [llength [arcs $name early]] early clock to output arcs" }
+                continue
+            }
+            lassign [table [lindex $late 0] cell_rise] variable_1 index_1 variable_2 index_2
+            if {$variable_1 ne "input_net_transition" || $variable_2 ne "total_output_net_capacitance"} {
+                if {$point == 0 && $slew_point eq "first"} { judge arcs/$name 0 "table by $variable_1 {$index_1} and $variable_2 {$index_2}" }
+                continue
+            }
+            set total [lindex $index_2 $point]
+            set load [expr {$total - [attribute [dict get $lib_pins $name] capacitance]}]
+            set_load [expr {max(0.0, $load)}] [get_ports $name]
+            dict set loads $name [list $load $total [attribute [lindex $late 0] related_pin]]
+        }
+        read_spef $::env(CHECK_SPEF)
+        dict for {name setting} $loads {
+            lassign $setting load total clock
+            set slew [dict get $clock_slew $clock]
+            foreach kind {late early} delay {max min} {
+                set timing [lindex [arcs $name $kind] 0]
+                foreach edge {rise fall} {
+                    if {[catch {at_point {*}[table $timing cell_$edge] $slew $total} model]} {
+                        judge $kind/$corner/$name/$edge 0 $model
+                        continue
+                    }
+                    set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay $delay]
+                    if {![llength $ends]} {
+                        judge $kind/$corner/$name/$edge 0 "no timed path to the port"
+                        continue
+                    }
+                    set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+                    set derate [dict get $derates $kind cell_delay]
+                    compare [format "%s/%s/%s/%s@%s,%.2ffF" $kind $corner $name $edge $slew $load] [expr {$model * $derate}] $arrival
                 }
-                set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay $delay]
-                if {![llength $ends]} {
-                    judge $kind/$corner/$name/$edge 0 "no timed path to the port"
-                    continue
-                }
-                set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
-                set derate [dict get $derates $kind cell_delay]
-                compare [format "%s/%s/%s/%s@%.2ffF" $kind $corner $name $edge $load] [expr {$model * $derate}] $arrival
             }
         }
     }
