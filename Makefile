@@ -239,7 +239,7 @@ handoff: $(RESULTS)/final.gds
 	   echo "build: $(abspath $(FLOW_BUILD))"; \
 	   echo "database: $$(sha256sum $(abspath $(RESULTS)/9_final.odb))"; \
 	   echo "corners: $(HANDOFF_CORNERS)"; \
-	   echo "note: $(TOP).spef serves every corner. The kit has one set of extraction rules, and the final stage and sign-off extract with it at each corner."; \
+	   echo "note: $(TOP).spef is the final stage's extraction with the kit's one set of extraction rules, and serves every corner. Sign-off extracts the layout again with its own settings, and its reading of the block differs from this file's by a few ps (run r13)."; \
 	   echo "note: each Liberty model is written in a session of its own corner, in the func mode from $(SDC_FUNC) without its set_driving_cell lines."; \
 	   echo "note: each model's setup and hold tables are measured again on the block's timer with the final parasitics, at every point of each table, with no input delay and no clock uncertainty (flow/model_constraints.tcl)."; \
 	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \

@@ -38,7 +38,8 @@ equal to the ones it has just built.
      - Final netlist with scan stitched, without fill and taps
    * - Parasitics
      - ``mbp_slice.spef``
-     - One file for SS, TT and FF, since the kit has one set of extraction rules
+     - The final stage's extraction, one file for SS, TT and FF, since the kit has one
+       set of extraction rules; sign-off extracts the layout again on its own
    * - Constraints
      - ``mbp_slice_func.sdc``, ``mbp_slice_shift.sdc``
      - As the timer reads them after the clock tree, in ps and fF
@@ -81,7 +82,18 @@ tolerance of 2 ps. Its largest differences, model against block (Runs, r13):
 The stage and the check time the block with the same timer, in different ways (one path
 search for all inputs against one search an input), so the first column shows that the
 tables hold what the block's own timing gives at those points; it says nothing about a
-difference between that timer and the top's.
+difference between that timer and the top's. Extended to every output at both ends of
+the clock transition (2,496 points a corner), the clock-to-output agreement is 0.89, 0.62
+and 0.56 ps at SS, TT and FF, with the setup and hold as above.
+
+The models and ``mbp_slice.spef`` follow the final stage's extraction. Sign-off extracts
+the layout again, with 8.3% less wire capacitance and with via resistance, and on that
+extraction the block reads the models' setup and hold up to 8.9 ps apart at SS, 5.5 ps at
+TT and 5.1 ps at FF, in both directions (Runs, r13, after the release). The largest
+optimistic differences are 7.9 ps of hold at ``scan_in[4]`` at SS (6.8 ps at
+``dl_ready``), 3.8 to 5.1 ps of setup at ``ev_valid`` fall (SS to FF), and an early
+clock to output 4.5 ps late at ``dl_valid`` at SS. A top that holds the boundary to
+sign-off's reading of the block must allow these margins.
 
 The models of release 1.0 took their setup and hold tables from the writer, which left
 out ``ev_valid``'s worst rising path (10.5 ps too small at SS) and read ``psel``,

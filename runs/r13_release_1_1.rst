@@ -174,6 +174,79 @@ The release bars allow no open row, so the ``tool:`` row of ``drc`` fails there;
 other check passed with the same figures as the sign-off run (setup +44.0 ps, hold
 +4.1 ps, 63.05 mW).
 
+After the release
+-----------------
+
+Two probes ran on the same build and the same committed views after the release run.
+
+The Liberty check was extended (commit b86c06a) to every clock-to-output table of
+the 156 timed outputs, at the first and the last clock transition of each table, set at
+the clock port, by two loads: 2,496 clock-to-output points a corner besides the 2,112
+setup and hold points. ``make check-views`` passed on the views of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup and hold, largest difference
+     - Clock to output, 2,496 points, largest difference
+   * - SS
+     - 0.01 ps
+     - 0.89 ps (``scan_out[2]`` late fall at 299.081 ps and 14.72 fF)
+   * - TT
+     - 0.01 ps
+     - 0.62 ps (``ev_ready`` late rise at zero slew and load)
+   * - FF
+     - 0.01 ps
+     - 0.56 ps (``scan_out[6]`` late rise at zero slew and load)
+
+``make check-views-rejects`` with the extended check rejected all four bad inputs again,
+each at what was changed.
+
+The release's check was also pointed at sign-off's own extraction of the same layout (the
+``parasitics`` SPEF of each corner from this run's sign-off folder) in place of the final
+stage's ``final.spef``. It fails at every corner (model less block, in ps; clock to output
+at the release check's 56 points):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Late clock to output
+     - Early clock to output
+     - Points over 2 ps
+   * - SS
+     - -3.83 to +8.92
+     - -7.94 to +6.57
+     - +1.71 to +5.50
+     - +1.15 to +4.48
+     - 1,727
+   * - TT
+     - -4.71 to +5.28
+     - -5.11 to +5.46
+     - +0.80 to +3.66
+     - +0.57 to +2.92
+     - 1,009
+   * - FF
+     - -5.14 to +3.85
+     - -3.45 to +5.12
+     - +0.42 to +2.10
+     - +0.23 to +1.80
+     - 635
+
+The hold extremes lie at ``scan_in[4]`` and ``dl_ready``, the setup ones at ``ev_valid``
+fall (model smaller) and ``scan_in`` (model larger). ``final.spef`` is the router's own
+extraction; sign-off extracts the layout again with OpenROAD and its own via resistances,
+and over the 26,915 nets that both name it gives 8.3% less wire capacitance (47.4 against
+51.7 pF). The models and the hand-off's SPEF follow the router's extraction, while
+sign-off's timing figures come from its own, so against sign-off's reading the models are
+optimistic by up to 7.9 ps on hold and 5.1 ps on setup at some inputs, their early
+clock-to-output up to 4.5 ps late, which is optimistic for hold at the top, and their
+late clock-to-output up to 5.5 ps late, which is pessimistic for setup. This is a
+weakness of release 1.1, listed in the README; it is not mended here.
+
 Release 1.0 stays buildable
 ---------------------------
 

@@ -50,7 +50,7 @@ every sign-off figure equals theirs.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r13, a16e3d1 |
 | Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r13 (equiv, rtl), a16e3d1; `make equiv` in CI |
 | Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r13 (rebuilt), a16e3d1 |
-| Liberty model against the block | own check, 2 ps, every setup and hold table at its four corners | within 0.01 ps on 2,112 setup and hold points a corner; clock to output within 0.74, 0.62 and 0.46 ps at SS, TT and FF | `make check-views`, r13, a16e3d1 |
+| Liberty model against the block | own check, 2 ps, every setup and hold table at its four corners | within 0.01 ps on 2,112 setup and hold points a corner; clock to output within 0.74, 0.62 and 0.46 ps at SS, TT and FF (seven outputs), and 0.89, 0.62 and 0.56 ps over all 156 at both ends of the clock transition | `make check-views`, r13, a16e3d1; the extended check after r13, b86c06a |
 
 ## Open items
 
@@ -66,14 +66,18 @@ every sign-off figure equals theirs.
   whole die ([run r12](runs/r12_drc_whole_die.rst)) and found no rule that the sampled
   windows lack; it does not see the banks' M4, and its front-end, M1, V1 and V2
   sections did not finish.
-- **Liberty models**: the setup and hold tables are measured with the timer that
-  `make check-views` then holds them to, OpenROAD's on the flow's final parasitics, and
-  are not compared with sign-off's run of the timer on its own extraction. The
-  clock-to-output arcs stay the writer's and are compared at seven of the 156 timed
-  outputs, at zero clock slew and two loads. The models carry the
-  resets' maximum-delay bounds as setup against the clock at the block's pin, which
-  the bounds do not count, so the integration notes ask the top to keep its own bound
-  on both reset wires.
+- **Liberty models against sign-off's extraction**: the models, like the hand-off's
+  SPEF, follow the final stage's extraction by the router, which `make check-views` holds
+  them to. Sign-off extracts the layout again with OpenROAD (8.3% less wire capacitance,
+  with via resistance), and on that extraction the block reads the models' setup and
+  hold up to 8.9 ps apart at SS (5.5 at TT, 5.1 at FF) in both directions: hold up to
+  7.9 ps and setup up to 5.1 ps optimistic at some inputs, and early clock to output up
+  to 4.5 ps late ([run r13](runs/r13_release_1_1.rst), after the release). A top that
+  times against sign-off's figures must allow for it. The models carry the resets'
+  maximum-delay bounds as setup against the clock at the block's pin, which the bounds
+  do not count, so the integration notes ask the top to keep its own bound on both reset
+  wires. The clock pins' insertion-delay and pulse-width arcs are the writer's and are
+  not compared.
 - **Weaknesses**: hold at FF is thin (+4.1 ps) on register pairs behind two clock gates,
   so a top that times the block flat must check it again; 320 of 578 hold buffers sit
   on `ev_data` inputs, whose port registers are clocked at the late end of the tree ([run r06](runs/r06_placement_repair.rst)). Spreading the
