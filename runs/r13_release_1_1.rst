@@ -201,7 +201,10 @@ setup and hold points. ``make check-views`` passed on the views of release 1.1:
      - 0.56 ps (``scan_out[6]`` late rise at zero slew and load)
 
 ``make check-views-rejects`` with the extended check rejected all four bad inputs again,
-each at what was changed.
+each at what was changed. ``make signoff`` on a fresh clone of commit e1089cc, which holds
+the extended check, with an empty home folder (19 minutes): SIGNOFF OPEN, 29 passed, open
+drc on its ``tool:`` row alone (204 M4.S.2 markers), rebuilt 6 of 6, its models equal to
+the committed views, and every own check passed, ``check-views`` with the figures above.
 
 The release's check was also pointed at sign-off's own extraction of the same layout (the
 ``parasitics`` SPEF of each corner from this run's sign-off folder) in place of the final
