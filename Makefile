@@ -185,17 +185,34 @@ HANDOFF_RUN = HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) FLOW_TOP=$(TOP) 
 # The models' constraints: the functional mode without its driving cells
 model_sdc = grep -v '^set_driving_cell' $(SDC_FUNC) > $(1)
 
-# Each model as the router's writer gives it, with its setup and hold tables then measured
-# again on the block's own timer at every point of each table, a corner a session
+# Sign-off's own extraction of the routed layout, a SPEF for each corner, from its
+# parasitics check in an output folder of its own. The models are measured on it, the views
+# check holds them to it, and the hand-off ships it.
+SIGNOFF_RC_RUN = $(FLOW_BUILD)/parasitics_run
+SIGNOFF_RC = $(SIGNOFF_RC_RUN)/parasitics
+SIGNOFF_RC_JOBS ?= 3
+$(SIGNOFF_RC)/SS.spef: $(RESULTS)/9_final.odb
+	@mkdir -p $(LOGS)
+	@echo "parasitics: sign-off's extraction, log in $(LOGS)/parasitics.log"
+	@rm -f $@; if ! signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --only parasitics --out $(SIGNOFF_RC_RUN) \
+	    -j $(SIGNOFF_RC_JOBS) > $(LOGS)/parasitics.log 2>&1 || ! grep -q '^PASS  parasitics' $(LOGS)/parasitics.log; then \
+	    tail -n 20 $(LOGS)/parasitics.log; echo "parasitics: the extraction failed"; exit 1; fi
+	@for corner in $(HANDOFF_CORNERS); do test -s $(SIGNOFF_RC)/$$corner.spef || \
+	    { echo "parasitics: no $(SIGNOFF_RC)/$$corner.spef"; exit 1; }; done
+
+# Each model as the router's writer gives it, with its setup, hold and clock-to-output
+# tables then measured again on the block's own timer with sign-off's extraction at every
+# point of each table, one session for each corner and part (inputs, rising and falling
+# outputs), all side by side
 MODEL_WORK = $(FLOW_BUILD)/model
-model_constraints = FLOW_TOP=$(TOP) MODEL_CORNER=$(1) MODEL_DEF=$(RESULTS)/final.def MODEL_SPEF=$(RESULTS)/final.spef \
-    MODEL_SDC=$(HANDOFF)/model.sdc MODEL_ARCS=$(MODEL_WORK)/arcs_$(1).tsv MODEL_VALUES=$(MODEL_WORK)/values_$(1).tsv \
+model_tables = FLOW_TOP=$(TOP) MODEL_CORNER=$(1) MODEL_PART=$(2) MODEL_DEF=$(RESULTS)/final.def MODEL_SPEF=$(SIGNOFF_RC)/$(1).spef \
+    MODEL_SDC=$(HANDOFF)/model.sdc MODEL_ARCS=$(MODEL_WORK)/arcs_$(1).tsv MODEL_VALUES=$(MODEL_WORK)/values_$(1)_$(2).tsv \
     $(VIEWER_RUN) flow/model_constraints.tcl
 
 # The small text views, also committed under views/
 VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.csv $(TOP)_bumps.csv
 
-handoff: $(RESULTS)/final.gds
+handoff: $(RESULTS)/final.gds $(SIGNOFF_RC)/SS.spef
 	@test -f $(HANDOFF_IR_DIR)/ir_summary.csv || { echo "handoff: no IR maps in $(HANDOFF_IR_DIR) (ir_summary.csv is missing);" \
 	    "run make ir first, or give their folder as HANDOFF_IR_DIR"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
@@ -209,16 +226,17 @@ handoff: $(RESULTS)/final.gds
 	    if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/handoff_$$corner.log; then echo "handoff: a constraint names what the design lacks"; exit 1; fi; \
 	    python3 flow/model_tables.py arcs $(MODEL_WORK)/$(TOP)_$$corner.lib $(MODEL_WORK)/arcs_$$corner.tsv || exit 1; \
 	done
-	@pids=""; for corner in $(HANDOFF_CORNERS); do \
-	    $(call model_constraints,$$corner) > $(LOGS)/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	failed=""; set -- $(HANDOFF_CORNERS); for pid in $$pids; do \
+	@pids=""; runs=""; for corner in $(HANDOFF_CORNERS); do for part in inputs outputs_rise outputs_fall; do \
+	    $(call model_tables,$${corner},$${part}) > $(LOGS)/model_$${corner}_$$part.log 2>&1 & pids="$$pids $$!"; runs="$$runs $${corner}_$$part"; \
+	done; done; \
+	failed=""; set -- $$runs; for pid in $$pids; do \
 	    wait $$pid || { failed="$$failed $$1"; tail -n 20 $(LOGS)/model_$$1.log; }; \
 	    if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/model_$$1.log; then failed="$$failed $$1"; fi; shift; \
 	done; \
-	if [ -n "$$failed" ]; then echo "handoff: the setup and hold tables failed at$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "handoff: the model tables failed at$$failed"; exit 1; fi
 	@for corner in $(HANDOFF_CORNERS); do \
-	    grep -E '^Model: [A-Z]+, [0-9]+ tables' $(LOGS)/model_$$corner.log; \
+	    grep -hE '^Model: [A-Z]+, [0-9]+ (tables|clock-to-output tables)' $(foreach part,inputs outputs_rise outputs_fall,$(LOGS)/model_$${corner}_$(part).log); \
+	    cat $(foreach part,inputs outputs_rise outputs_fall,$(MODEL_WORK)/values_$${corner}_$(part).tsv) > $(MODEL_WORK)/values_$$corner.tsv; \
 	    python3 flow/model_tables.py write $(MODEL_WORK)/$(TOP)_$$corner.lib $(MODEL_WORK)/values_$$corner.tsv \
 	        $(HANDOFF)/$(TOP)_$$corner.lib || exit 1; \
 	done
@@ -232,16 +250,21 @@ handoff: $(RESULTS)/final.gds
 	@rm $(HANDOFF)/model.sdc
 	@cp $(RESULTS)/final.gds $(HANDOFF)/$(TOP).gds
 	@cp $(RESULTS)/final.v $(HANDOFF)/$(TOP).v
-	@cp $(RESULTS)/final.spef $(HANDOFF)/$(TOP).spef
+	@for corner in $(HANDOFF_CORNERS); do \
+	    sed 's/^\*DATE .*/*DATE ""/' $(SIGNOFF_RC)/$$corner.spef > $(MODEL_WORK)/$$corner.spef; \
+	    cmp -s $(MODEL_WORK)/SS.spef $(MODEL_WORK)/$$corner.spef || \
+	        { echo "handoff: sign-off's extraction differs between SS and $$corner, and the hand-off ships one SPEF"; exit 1; }; \
+	done
+	@cp $(MODEL_WORK)/SS.spef $(HANDOFF)/$(TOP).spef
 	@cp -r $(HANDOFF_IR_DIR) $(HANDOFF)/ir
 	@{ echo "# Hand-off of $(TOP), written by make handoff"; \
 	   echo "commit: $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty)"; \
 	   echo "build: $(abspath $(FLOW_BUILD))"; \
 	   echo "database: $$(sha256sum $(abspath $(RESULTS)/9_final.odb))"; \
 	   echo "corners: $(HANDOFF_CORNERS)"; \
-	   echo "note: $(TOP).spef is the final stage's extraction with the kit's one set of extraction rules, and serves every corner. Sign-off extracts the layout again with its own settings, and its reading of the block differs from this file's by a few ps (run r13)."; \
+	   echo "note: $(TOP).spef is sign-off's own extraction of the layout (its parasitics check), the same at SS, TT and FF, with its date line emptied; the final stage's own extraction is not shipped."; \
 	   echo "note: each Liberty model is written in a session of its own corner, in the func mode from $(SDC_FUNC) without its set_driving_cell lines."; \
-	   echo "note: each model's setup and hold tables are measured again on the block's timer with the final parasitics, at every point of each table, with no input delay and no clock uncertainty (flow/model_constraints.tcl)."; \
+	   echo "note: each model's setup, hold and clock-to-output tables are measured again on the block's timer with sign-off's extraction, at every point of each table, with no input delay and no clock uncertainty (flow/model_constraints.tcl)."; \
 	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \
 	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the final.def of its build, with the per-instance power of sign-off's power check on the peak workload."; \
 	   echo "files:"; \
@@ -265,10 +288,10 @@ views:
 VIEWS_DIR ?= views
 VIEWS_CHECK = $(FLOW_BUILD)/check_views
 VIEWS_BAD = $(VIEWS_CHECK)/bad
-views_check = FLOW_TOP=$(TOP) CHECK_PART=$(2) CHECK_VIEWS=$(1) CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/final.spef \
+views_check = FLOW_TOP=$(TOP) CHECK_PART=$(2) CHECK_VIEWS=$(1) CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(SIGNOFF_RC)/$(2).spef \
     CHECK_SDC=$(VIEWS_CHECK)/model.sdc CHECK_BUMPS=$(RESULTS)/bumps.csv $(VIEWER_RUN) checks/views.tcl > $(LOGS)/views_$(3).log 2>&1
 
-check-views: $(RESULTS)/9_final.odb
+check-views: $(RESULTS)/9_final.odb $(SIGNOFF_RC)/SS.spef
 	@mkdir -p $(VIEWS_CHECK) $(LOGS)
 	@$(call model_sdc,$(VIEWS_CHECK)/model.sdc)
 	@pids=""; for part in layout $(HANDOFF_CORNERS); do \
@@ -287,7 +310,7 @@ check-views: $(RESULTS)/9_final.odb
 # model at SS with one setup value moved, the same model with one hold table wrong at its
 # last index alone, the same model with one clock to output table moved, and the LEF with
 # one pin moved a track
-check-views-rejects: $(RESULTS)/9_final.odb
+check-views-rejects: $(RESULTS)/9_final.odb $(SIGNOFF_RC)/SS.spef
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD) $(LOGS)
 	@$(call model_sdc,$(VIEWS_CHECK)/model.sdc)
 	@cp $(addprefix $(VIEWS_DIR)/,$(VIEWS)) $(VIEWS_BAD)/
@@ -323,12 +346,13 @@ early: $(RESULTS)/5_place.odb
 # The whole sign-off of the final layout, and the project's own checks beside it
 SIGNOFF_OUT ?= build/signoff/$(notdir $(FLOW_BUILD))
 SIGNOFF_JOBS ?= 8
-# The drop maps and the hand-off come first, since sign-off proves the committed views equal
-# to the ones just built. The Liberty check runs beside the sign-off command, and the marker
-# check reads its drc report. Every check runs even when an earlier one fails.
+# The drop maps, sign-off's extraction and the hand-off come first, since sign-off proves
+# the committed views equal to the ones just built. The Liberty check runs beside the
+# sign-off command, and the marker check reads its drc report. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-slvt check-outline check-clocks xcheck scan-flush drc-pins
 signoff: $(RESULTS)/final.gds
-	$(MAKE) ir handoff
+	$(MAKE) -j 2 ir $(SIGNOFF_RC)/SS.spef
+	$(MAKE) handoff
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	$(MAKE) check-views > $(LOGS)/check_views.log 2>&1 & views=$$!; \

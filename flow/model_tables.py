@@ -1,21 +1,24 @@
 #!/usr/bin/env python3
-"""Setup and hold tables of a block's Liberty model, listed and replaced.
+"""Setup, hold and clock-to-output tables of a block's Liberty model, listed and replaced.
 
     model_tables.py arcs MODEL.lib ARCS.tsv
-        lists every setup_rising and hold_rising table of the model: pin, timing type,
-        related pin, table (rise_constraint or fall_constraint) and the table's two
-        indices, related_pin_transition and constrained_pin_transition, in ps.
+        lists every table that the hand-off measures again: the rise_constraint and
+        fall_constraint tables of each setup_rising and hold_rising arc, by related and
+        constrained pin transition, and the cell_rise and cell_fall tables of each
+        rising_edge arc, late or early (an early arc has an sdf_cond), by input net
+        transition and total output net capacitance. A line gives the pin, the kind
+        (setup_rising, hold_rising, late or early), the related pin, the table, its two
+        indices and the pin's capacitance.
 
     model_tables.py write MODEL.lib VALUES.tsv OUT.lib
         writes MODEL.lib again with the values of every listed table taken from
-        VALUES.tsv (pin, timing type, related pin, table, then one row of the table a
-        line: the related index, then one value for each constrained index). Every
-        table of the list must have a full set of values, and every value must belong
-        to a table of the list.
+        VALUES.tsv (pin, kind, related pin, table, then one row of the table a line: the
+        first index, then one value for each second index). Every table of the list must
+        have a full set of values, and every value must belong to a table of the list.
 
 The reader knows the layout that the router's model writer gives: one pin group a line
-'pin("NAME") {', a timing group with its related_pin and timing_type lines, and each
-table as a group whose values follow on their own lines. Anything else stops it.
+'pin("NAME") {', a timing group with its related_pin, timing_type and sdf_cond lines, and
+each table as a group whose values follow on their own lines. Anything else stops it.
 """
 
 import re
@@ -25,12 +28,18 @@ PIN = re.compile(r'^    pin\("([^"]+)"\) \{$')
 TIMING = re.compile(r'^      timing\(\) \{$')
 RELATED = re.compile(r'^        related_pin : "([^"]+)";$')
 TYPE = re.compile(r'^        timing_type : (\w+);$')
-TABLE = re.compile(r'^        (rise_constraint|fall_constraint)\((\w+)\) \{$')
+TABLE = re.compile(r'^        (rise_constraint|fall_constraint|cell_rise|cell_fall)\((\w+)\) \{$')
+SDF_COND = re.compile(r'^        sdf_cond : ')
+PIN_CAP = re.compile(r'^      capacitance : ([0-9.eE+-]+);$')
 TEMPLATE = re.compile(r'^  lu_table_template\((\w+)\) \{$')
 VALUES_START = re.compile(r'^ values\(')
 CONSTRAINTS = ("setup_rising", "hold_rising")
-NOTE = ("/* Setup and hold tables: the block's own timer on the final parasitics at every point "
-        "of each table; the rest as the router's model writer gives it. */")
+SHAPES = {
+    "constraint": ("related_pin_transition", "constrained_pin_transition"),
+    "delay": ("input_net_transition", "total_output_net_capacitance"),
+}
+NOTE = ("/* Setup, hold and clock-to-output delay tables: the block's own timer on sign-off's "
+        "extraction at every point of each table; the rest as the router's model writer gives it. */")
 
 
 def fail(message):
@@ -62,22 +71,37 @@ def templates(lines):
 
 
 def tables(lines):
-    """Yield (key, template, first line of the values, last line of the values)."""
+    """Yield (key, template, first line of the values, last line of the values, pin capacitance)."""
     pin = related = kind = None
+    early = False
+    capacitance = ""
     at = 0
     while at < len(lines):
         line = lines[at]
         match = PIN.match(line)
         if match:
             pin = match.group(1)
+            capacitance = ""
+        elif PIN_CAP.match(line):
+            capacitance = PIN_CAP.match(line).group(1)
         elif TIMING.match(line):
             related = kind = None
+            early = False
         elif RELATED.match(line):
             related = RELATED.match(line).group(1)
         elif TYPE.match(line):
             kind = TYPE.match(line).group(1)
-        elif TABLE.match(line) and kind in CONSTRAINTS:
+        elif SDF_COND.match(line):
+            early = True
+        elif TABLE.match(line):
             table, template = TABLE.match(line).groups()
+            if table.endswith("constraint") and kind in CONSTRAINTS:
+                name = kind
+            elif table.startswith("cell_") and kind == "rising_edge":
+                name = "early" if early else "late"
+            else:
+                at += 1
+                continue
             if pin is None or related is None:
                 fail(f"line {at + 1}: a {table} table outside a pin's timing group with a related pin")
             first = at + 1
@@ -88,7 +112,7 @@ def tables(lines):
                 last += 1
             if lines[last + 1].strip() != "}":
                 fail(f"line {last + 2}: the {table} table of {pin} does not end after its values")
-            yield (pin, kind, related, table), template, first, last
+            yield (pin, name, related, table), template, first, last, capacitance
             at = last + 1
         at += 1
 
@@ -112,22 +136,24 @@ def list_arcs(model, out):
     lines, found = read(model)
     count = 0
     with open(out, "w") as stream:
-        stream.write("pin\ttiming_type\trelated_pin\ttable\trelated_pin_transition\tconstrained_pin_transition\n")
-        for key, template, first, last in tables(lines):
+        stream.write("pin\tkind\trelated_pin\ttable\tindex_1\tindex_2\tpin_capacitance\n")
+        for key, template, first, last, capacitance in tables(lines):
             shape = found.get(template)
-            if not shape or shape.get("variable_1") != "related_pin_transition" \
-                    or shape.get("variable_2") != "constrained_pin_transition":
-                fail(f"the {key[3]} table of {key[0]} uses template {template}, not one by related and constrained pin transition")
+            wanted = SHAPES["constraint" if key[3].endswith("constraint") else "delay"]
+            if not shape or (shape.get("variable_1"), shape.get("variable_2")) != wanted:
+                fail(f"the {key[3]} table of {key[0]} uses template {template}, not one by {wanted[0]} and {wanted[1]}")
             rows = table_values(lines, first, last)
             if len(rows) != len(shape["index_1"]) or any(len(row) != len(shape["index_2"]) for row in rows):
                 fail(f"the {key[3]} table of {key[0]} does not match the size of template {template}")
+            if not capacitance:
+                fail(f"the pin {key[0]} has no capacitance line")
             index_1 = ",".join(f"{x:g}" for x in shape["index_1"])
             index_2 = ",".join(f"{x:g}" for x in shape["index_2"])
-            stream.write("\t".join(key) + f"\t{index_1}\t{index_2}\n")
+            stream.write("\t".join(key) + f"\t{index_1}\t{index_2}\t{capacitance}\n")
             count += 1
     if not count:
-        fail(f"no setup or hold table in {model}")
-    print(f"model_tables: {count} setup and hold tables in {model}")
+        fail(f"no setup, hold or clock-to-output table in {model}")
+    print(f"model_tables: {count} setup, hold and clock-to-output tables in {model}")
 
 
 def write_model(model, values_path, out):
@@ -136,7 +162,7 @@ def write_model(model, values_path, out):
     with open(values_path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
-            if number == 1 or not line.strip():
+            if number == 1 or not line.strip() or line.startswith("pin\t"):
                 continue
             if len(fields) < 6:
                 fail(f"{values_path} line {number}: too few fields")
@@ -144,7 +170,7 @@ def write_model(model, values_path, out):
             given.setdefault(key, {})[float(fields[4])] = [float(x) for x in fields[5:]]
     done = set()
     edits = []
-    for key, template, first, last in tables(lines):
+    for key, template, first, last, _ in tables(lines):
         shape = found[template]
         rows = given.get(key)
         if rows is None:
@@ -153,10 +179,10 @@ def write_model(model, values_path, out):
         for related in shape["index_1"]:
             row = next((row for index, row in rows.items() if abs(index - related) < 1e-3), None)
             if row is None or len(row) != len(shape["index_2"]):
-                fail(f"the {key[3]} table of {key[0]} ({key[1]}) has no full row at related pin transition {related:g}")
+                fail(f"the {key[3]} table of {key[0]} ({key[1]}) has no full row at first index {related:g}")
             table.append(row)
         if len(rows) != len(shape["index_1"]):
-            fail(f"the {key[3]} table of {key[0]} ({key[1]}) has rows at other related pin transitions")
+            fail(f"the {key[3]} table of {key[0]} ({key[1]}) has rows at other first indices")
         text = [",".join(f"{value:.2f}" for value in row) for row in table]
         body = [f' values("{text[0]}"' + (",\\" if len(text) > 1 else ");")]
         for at, row in enumerate(text[1:], 1):
@@ -173,7 +199,7 @@ def write_model(model, values_path, out):
     lines.insert(1, NOTE)
     with open(out, "w") as stream:
         stream.write("\n".join(lines))
-    print(f"model_tables: {len(edits)} setup and hold tables of {model} written to {out}")
+    print(f"model_tables: {len(edits)} setup, hold and clock-to-output tables of {model} written to {out}")
 
 
 if __name__ == "__main__":
