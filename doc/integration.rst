@@ -4,8 +4,8 @@ Integration notes
 ``mbp_slice`` is delivered as a hard block for one publish slice of the chip. Sixteen
 copies are placed, each fed by its own matching core on the south side and draining into
 the feed publisher next to it. These notes give what the chip's top level must provide
-and what it receives. Figures are from the routed layout of releases 1.0 and 1.1 (Runs,
-r11 and r13), which is that of run r08.
+and what it receives. Figures are from the routed layout of releases 1.0, 1.1 and 1.2
+(Runs, r11, r13 and r14), which is that of run r08.
 
 Views
 -----
@@ -38,8 +38,8 @@ equal to the ones it has just built.
      - Final netlist with scan stitched, without fill and taps
    * - Parasitics
      - ``mbp_slice.spef``
-     - The final stage's extraction, one file for SS, TT and FF, since the kit has one
-       set of extraction rules; sign-off extracts the layout again on its own
+     - Sign-off's own extraction of the layout, one file for SS, TT and FF, since the
+       kit has one set of extraction rules and sign-off's extraction is the same at each
    * - Constraints
      - ``mbp_slice_func.sdc``, ``mbp_slice_shift.sdc``
      - As the timer reads them after the clock tree, in ps and fF
@@ -54,55 +54,51 @@ equal to the ones it has just built.
      - VDD and VSS at 1.0 and 1.25 times the peak power, as pictures and as the
        voltage of every node, with ``ir_summary.csv``
 
-Each Liberty model keeps the clock-to-output arcs of the router's model writer, and its
-setup and hold tables are measured again on the block's own timer (OpenROAD on the final
-parasitics, as sign-off times the block) at every point of each table, with no input delay
-and no clock uncertainty, which the top applies itself. ``make check-views`` holds every
-setup and hold table of all 133 timed inputs to the block at the four corners of the
-table (the first and the last clock transition by the first and the last input
-transition, 2,112 points a corner), and 56 clock-to-output points of seven outputs, with a
-tolerance of 2 ps. Its largest differences, model against block (Runs, r13):
+Each Liberty model starts from the router's model writer, and its setup, hold and
+clock-to-output tables are measured again on the block's own timer (OpenROAD, on
+sign-off's own extraction of the layout, which ``mbp_slice.spef`` is) at every point of
+each table, with no input delay and no clock uncertainty, which the top applies itself,
+and with the clock-to-output arcs less the block's 5% derate, which the top applies as it
+does to any cell. The output transition tables and the clock pins' insertion-delay,
+pulse-width and period arcs are the writer's. ``make check-views`` holds every setup and
+hold table of all 133 timed inputs to the block at the four corners of the table (the
+first and the last clock transition by the first and the last input transition, 2,112
+points a corner), and every clock-to-output table of all 156 timed outputs at the first
+and the last clock transition by two loads (2,496 points a corner), on the same
+extraction, with a tolerance of 2 ps. Its largest differences, model against block
+(Runs, r14):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Setup and hold, 2,112 points
-     - Clock to output, 56 points
+     - Clock to output, 2,496 points
    * - SS
      - 0.01 ps
-     - 0.74 ps
+     - 0.01 ps
    * - TT
      - 0.01 ps
-     - 0.62 ps
+     - 0.01 ps
    * - FF
      - 0.01 ps
-     - 0.46 ps
+     - 0.01 ps
 
-The stage and the check time the block with the same timer, in different ways (one path
-search for all inputs against one search an input), so the first column shows that the
-tables hold what the block's own timing gives at those points; it says nothing about a
-difference between that timer and the top's. Extended to every output at both ends of
-the clock transition (2,496 points a corner), the clock-to-output agreement is 0.89, 0.62
-and 0.56 ps at SS, TT and FF, with the setup and hold as above.
+The stage and the check time the block with the same timer on the same extraction, in
+different ways (one path search for all inputs or outputs against one search each), so
+the table shows that the models hold what the block's own timing gives at those points;
+it says nothing about a difference between that timer and the top's.
 
-The models and ``mbp_slice.spef`` follow the final stage's extraction. Sign-off extracts
-the layout again, with 8.3% less wire capacitance and with via resistance, and on that
-extraction the block reads the models' setup and hold up to 8.9 ps apart at SS, 5.5 ps at
-TT and 5.1 ps at FF, in both directions (Runs, r13, after the release). The largest
-optimistic differences are 7.9 ps of hold at ``scan_in[4]`` at SS (6.8 ps at
-``dl_ready``), 3.8 to 5.1 ps of setup at ``ev_valid`` fall (SS to FF), and an early
-clock to output 4.5 ps late at ``dl_valid`` at SS. A top that holds the boundary to
-sign-off's reading of the block must allow these margins.
-
-The models of release 1.0 took their setup and hold tables from the writer, which left
-out ``ev_valid``'s worst rising path (10.5 ps too small at SS) and read ``psel``,
-``paddr`` and ``dl_ready`` up to 13.1 ps pessimistic; the top needs no margin of its own
-for either with release 1.1.
+Release 1.1 measured its tables on the final stage's own extraction, which holds 9% more
+wire capacitance than sign-off's; on sign-off's extraction the block
+read those models up to 8.9 ps apart at SS (Runs, r13, after the release). Release 1.0 took
+its setup and hold tables from the writer, which left out ``ev_valid``'s worst rising
+path (10.5 ps too small at SS) and read ``psel``, ``paddr`` and ``dl_ready`` up to 13.1 ps
+pessimistic. The top needs no margin of its own for either with release 1.2.
 
 The two resets are bounded inside the block by a maximum delay from the port that ignores
 clock latency (800 ps for ``rst_n``, 2 ns for ``presetn``), and the models carry that bound
-as each reset's setup against its clock: at SS, 77.2 ps for ``rst_n`` and 8,049.6 ps for
+as each reset's setup against its clock: at SS, 76.2 ps for ``rst_n`` and 8,049.5 ps for
 ``presetn`` at its 10 ns period, which asks ``presetn`` to arrive within about 1.95 ns of
 the ``pclk`` edge. A Liberty setup counts the clock's arrival at the block's pin, which
 the bound does not, so the top should keep its own bound on both reset wires as well.
