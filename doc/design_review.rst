@@ -118,8 +118,8 @@ the plan added the rows S1 to S3. Test names are the testbench runs
        on issue.
      - ``resets`` (last two rows before the reset used first after it)
 
-Every row is closed by its test or run. The whole sign-off runs r08, r10, r11 and r13
-(the last two on the builds of releases 1.0 and 1.1) pass every check but ``drc``, whose
-one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as the sign-off
-command's fault in the pending list (Runs, r08 to r13). The block is therefore not signed
-off.
+Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
+r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
+``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as
+the sign-off command's fault in the pending list (Runs, r08 to r14). The block is
+therefore not signed off.

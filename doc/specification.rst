@@ -549,12 +549,13 @@ Sign-off state
 --------------
 
 The design in this specification, built as release 1.0 (commit 3c12cdc, Runs r11) and
-again as release 1.1 from the same routed database (Runs r13), ends the whole sign-off in
-SIGNOFF OPEN, not SIGNOFF PASS: every check passes but ``drc``, whose one failing rule,
-M4.S.2, counts the 24 nm gap that the bank's own LEF draws between every fourth signal pin
-and the end of the bank's M4 supply strip. That row of the pending list starts with
-'tool:', and the project's marker check (``make drc-pins``), which stands in for it,
-passes. The release run fails on the same row, so the block is not signed off. Release
-1.1 changes only the hand-off's Liberty models, whose setup and hold tables are measured
-on the block's own timer at every point of each table and agree with the block within the
-views check's 2 ps tolerance at SS, TT and FF.
+again as releases 1.1 and 1.2 from the same routed database (Runs r13 and r14), ends the
+whole sign-off in SIGNOFF OPEN, not SIGNOFF PASS: every check passes but ``drc``, whose
+one failing rule, M4.S.2, counts the 24 nm gap that the bank's own LEF draws between
+every fourth signal pin and the end of the bank's M4 supply strip. That row of the
+pending list starts with 'tool:', and the project's marker check (``make drc-pins``),
+which stands in for it, passes. The release run fails on the same row, so the block is
+not signed off. Releases 1.1 and 1.2 change only the hand-off: in release 1.2 its SPEF is
+sign-off's own extraction, and the Liberty models' setup, hold and clock-to-output tables
+are measured on the block's own timer with it, agreeing with the block within the views
+check's 2 ps tolerance at SS, TT and FF.

@@ -177,6 +177,17 @@ the standard cell area without fill, taps and banks.
      - 4,563.7
      - 578
      - ``r13_release_1_1.rst``
+   * - r14
+     - clean checkout of c5456f2 (release 1.2), the r06 layout
+     - whole sign-off, release
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0 (deck: 204)
+     - 4,563.7
+     - 578
+     - ``r14_release_1_2.rst``
 
 Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of

@@ -248,7 +248,8 @@ sign-off's timing figures come from its own, so against sign-off's reading the m
 optimistic by up to 7.9 ps on hold and 5.1 ps on setup at some inputs, their early
 clock-to-output up to 4.5 ps late, which is optimistic for hold at the top, and their
 late clock-to-output up to 5.5 ps late, which is pessimistic for setup. This is a
-weakness of release 1.1, listed in the README; it is not mended here.
+weakness of release 1.1, and release 1.2 (run r14) measures the models on sign-off's
+extraction and ships it.
 
 Release 1.0 stays buildable
 ---------------------------
