@@ -1,7 +1,11 @@
-// Wrapper of one 256x64 single-port bank
+// Wrapper of one 256x64 single-port bank, with the clock gate of its own bank
+// clock. The bank's clock pin draws its energy on every edge whether or not the
+// bank is enabled, so the bank is clocked only on the edges where it reads or
+// writes.
 module mbp_bank (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic [7:0]  address,
   input  logic        chip_enable,
   input  logic        write_enable,
@@ -13,13 +17,23 @@ module mbp_bank (
   input  logic [7:0]  writing_row
 );
 
+  logic bank_clk;
+
+  // Shift passes the clock through the gate; the bank stays idle then.
+  mbp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   // Memory is idle during scan shift
   fakeram_256x64 u_ram (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write_enable),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (bank_clk),
     .ce_in   (chip_enable & !scan_en)
   );
 
@@ -29,5 +43,10 @@ module mbp_bank (
 
   // A write goes to the row of the event in the write stage
   assert property (@(posedge clk) write_enable |-> writing && (address == writing_row));
+
+  // The bank is clocked on a read edge always, and on a write edge only for
+  // the banks that the group's enable chose
+  assert property (@(posedge clk) chip_enable && !write_enable |-> clock_enable);
+  assert property (@(posedge clk) clock_enable |-> chip_enable);
 
 endmodule

@@ -10,6 +10,7 @@ module mbp_bank_group #(
   input  logic [7:0]             read_row,
   input  logic                   write_request,
   input  logic [7:0]             write_row,
+  input  logic [BANKS-1:0]       write_mask,
   input  logic                   read_capture,
   input  logic [BANKS-1:0][63:0] write_data,
   output logic [BANKS-1:0][63:0] read_data,
@@ -22,22 +23,27 @@ module mbp_bank_group #(
   logic [7:0]             address;
   logic                   chip_enable;
   logic                   write_enable;
+  logic [BANKS-1:0]       clock_enable;
   logic [BANKS-1:0][63:0] bank_data;
   logic                   read_clk;
 
   // The address register loads on every edge, a read row on odd edges and a
   // write row on even edges, because the write data come straight from the
   // result register and cannot wait for a free edge.
+  // Each bank's clock gate opens on a read edge, and on a write edge only for
+  // a bank whose word the event changes (write_mask).
   always_ff @(posedge clk) begin
     address <= read_request ? read_row : write_row;
     chip_enable <= !reset & (read_request | write_request);
     write_enable <= !reset & write_request;
+    clock_enable <= {BANKS{!reset}} & ({BANKS{read_request}} | ({BANKS{write_request}} & write_mask));
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     mbp_bank u_bank (
       .clk          (clk),
       .scan_en      (scan_en),
+      .clock_enable (clock_enable[bank]),
       .address      (address),
       .chip_enable  (chip_enable),
       .write_enable (write_enable),

@@ -75,6 +75,8 @@ module mbp_slice #(
   logic [8:0][63:0]       window_word;
   logic [DEPTH-1:0][63:0] result;
   logic [DEPTH-1:0][63:0] result_previous;
+  logic [DEPTH-1:0]       write_mask;
+  logic                   row_fresh;
   logic                   found;
   logic                   deleting;
   logic                   inserting;
@@ -184,6 +186,7 @@ module mbp_slice #(
       .read_row      (read_row),
       .write_request (update_capture),
       .write_row     (event_row),
+      .write_mask    (write_mask[FIRST +: BANKS]),
       .read_capture  (read_capture),
       .write_data    (result[FIRST +: BANKS]),
       .read_data     (read_data[FIRST +: BANKS]),
@@ -229,6 +232,10 @@ module mbp_slice #(
     .full            (full)
   );
 
+  // The row held nothing valid: neither read nor forwarded, so its level words
+  // are taken as empty and its banks hold any content
+  assign row_fresh = !use_read & !use_last & !use_previous;
+
   mbp_update #(
     .DEPTH (DEPTH)
   ) u_update (
@@ -247,6 +254,7 @@ module mbp_slice #(
     .inserting       (inserting),
     .full            (full),
     .insert_allowed  (insert_allowed),
+    .row_fresh       (row_fresh),
     .event_add       (event_add),
     .event_load      (event_load),
     .event_price     (event_price),
@@ -256,6 +264,7 @@ module mbp_slice #(
     .deleting        (deleting),
     .result          (result),
     .result_previous (result_previous),
+    .write_mask      (write_mask),
     .count_drop      (count_drop),
     .count_miss      (count_miss)
   );

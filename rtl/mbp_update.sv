@@ -3,7 +3,9 @@
 // Then every level not better than the event price takes the next level's
 // word for a delete, or the new level or the previous level's word for an
 // insert. The result row and a held copy of the result before it load only
-// for an event.
+// for an event. The write mask names the levels whose word the event may
+// change, so that only their banks are written; a row that held nothing valid
+// is written whole, since its banks hold any content.
 module mbp_update #(
   parameter int DEPTH = 14
 ) (
@@ -23,6 +25,7 @@ module mbp_update #(
   input  logic                   inserting,
   input  logic                   full,
   input  logic                   insert_allowed,
+  input  logic                   row_fresh,
   input  logic                   event_add,
   input  logic                   event_load,
   input  logic [23:0]            event_price,
@@ -33,6 +36,7 @@ module mbp_update #(
   output logic                   deleting,
   output logic [DEPTH-1:0][63:0] result,
   output logic [DEPTH-1:0][63:0] result_previous,
+  output logic [DEPTH-1:0]       write_mask,
   output logic                   count_drop,
   output logic                   count_miss
 );
@@ -91,6 +95,10 @@ module mbp_update #(
     end
 
     assign keep = level_better[level] | !(deleting | inserting);
+
+    // A kept level changes only where the event matched it; a shifted one may
+    // change anywhere
+    assign write_mask[level] = row_fresh | level_changing[level] | !keep;
 
     always_comb begin
       if (keep) begin
