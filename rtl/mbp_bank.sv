@@ -44,9 +44,7 @@ module mbp_bank (
   // A write goes to the row of the event in the write stage
   assert property (@(posedge clk) write_enable |-> writing && (address == writing_row));
 
-  // The bank is clocked on a read edge always, and on a write edge only for
-  // the banks that the group's enable chose
-  assert property (@(posedge clk) chip_enable && !write_enable |-> clock_enable);
+  // The bank is clocked only on the group's read or write edges
   assert property (@(posedge clk) clock_enable |-> chip_enable);
 
 endmodule

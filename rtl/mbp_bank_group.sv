@@ -7,6 +7,7 @@ module mbp_bank_group #(
   input  logic                   scan_en,
 
   input  logic                   read_request,
+  input  logic                   read_needed,
   input  logic [7:0]             read_row,
   input  logic                   write_request,
   input  logic [7:0]             write_row,
@@ -30,13 +31,13 @@ module mbp_bank_group #(
   // The address register loads on every edge, a read row on odd edges and a
   // write row on even edges, because the write data come straight from the
   // result register and cannot wait for a free edge.
-  // Each bank's clock gate opens on a read edge, and on a write edge only for
-  // a bank whose word the event changes (write_mask).
+  // Each bank's clock gate opens on a read edge whose data the event uses, and
+  // on a write edge only for a bank whose word the event may change.
   always_ff @(posedge clk) begin
     address <= read_request ? read_row : write_row;
     chip_enable <= !reset & (read_request | write_request);
     write_enable <= !reset & write_request;
-    clock_enable <= {BANKS{!reset}} & ({BANKS{read_request}} | ({BANKS{write_request}} & write_mask));
+    clock_enable <= {BANKS{!reset}} & ({BANKS{read_request & read_needed}} | ({BANKS{write_request}} & write_mask));
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank

@@ -25,6 +25,7 @@ module mbp_ingress (
   output logic         rank_capture,
   output logic         update_capture,
   output logic [7:0]   read_row,
+  output logic         read_needed,
 
   output logic [7:0]   event_row,
   output logic         use_read,
@@ -151,6 +152,9 @@ module mbp_ingress (
   // Issue: row-valid lookup, tag compares, forward select
   assign hit_last = last_valid & (last_row == ingress_row);
   assign hit_previous = previous_valid & (previous_row == ingress_row);
+
+  // The banks are read only for a valid row that is not forwarded
+  assign read_needed = row_valid[ingress_row] & !hit_last & !hit_previous;
   assign issue_enable = stage_valid[0] | reset;
 
   mbp_clock_gate u_issue_gate (
@@ -177,7 +181,7 @@ module mbp_ingress (
     previous_row <= last_row;
     issue_last <= hit_last;
     issue_previous <= hit_previous & !hit_last;
-    issue_read <= row_valid[ingress_row] & !hit_last & !hit_previous;
+    issue_read <= read_needed;
   end
 
   // Event decode

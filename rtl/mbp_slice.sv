@@ -49,6 +49,7 @@ module mbp_slice #(
   logic                   rank_capture;
   logic                   update_capture;
   logic [7:0]             read_row;
+  logic                   read_needed;
   logic [7:0]             event_row;
   logic                   use_read;
   logic                   use_last;
@@ -154,6 +155,7 @@ module mbp_slice #(
     .rank_capture   (rank_capture),
     .update_capture (update_capture),
     .read_row       (read_row),
+    .read_needed    (read_needed),
     .event_row      (event_row),
     .use_read       (use_read),
     .use_last       (use_last),
@@ -183,6 +185,7 @@ module mbp_slice #(
       .reset         (reset),
       .scan_en       (scan_en),
       .read_request  (read_request),
+      .read_needed   (read_needed),
       .read_row      (read_row),
       .write_request (update_capture),
       .write_row     (event_row),

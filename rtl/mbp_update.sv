@@ -46,11 +46,16 @@ module mbp_update #(
   logic [DEPTH-1:0][63:0] applied_word;
   logic [63:0]            insert_word;
   logic [DEPTH-1:0][63:0] next_row;
+  logic [DEPTH-1:0]       held;
   logic                   result_clk;
 
   assign insert_word = {insert_count, event_quantity, event_price};
   assign deleting = |level_removing;
   assign window_word = applied_word[8:0];
+
+  for (genvar level = 0; level < DEPTH; level++) begin : gen_held
+    assign held[level] = |level_word[level][63:52];
+  end
 
   for (genvar level = 0; level < DEPTH; level++) begin : gen_level
     logic [28:0] sum;
@@ -59,6 +64,7 @@ module mbp_update #(
     logic [63:0] preceding;
     logic        preceding_better;
     logic        keep;
+    logic        neighbour_held;
 
     // New quantity: a saturated level stays at the maximum under add, reduce and remove
     assign sum = level_sum[level];
@@ -94,11 +100,20 @@ module mbp_update #(
       assign preceding_better = 1'b1;
     end
 
+    // An insert always writes level 0
+    if (level == 0) begin : gen_held_first
+      assign neighbour_held = 1'b1;
+    end else if (level + 1 < DEPTH) begin : gen_held_middle
+      assign neighbour_held = held[level - 1] | held[level + 1];
+    end else begin : gen_held_last
+      assign neighbour_held = held[level - 1];
+    end
+
     assign keep = level_better[level] | !(deleting | inserting);
 
-    // A kept level changes only where the event matched it; a shifted one may
-    // change anywhere
-    assign write_mask[level] = row_fresh | level_changing[level] | !keep;
+    // A kept level changes only where the event matched it, and a shifted one
+    // only where it or a neighbour holds a word
+    assign write_mask[level] = row_fresh | level_changing[level] | (!keep & (held[level] | neighbour_held));
 
     always_comb begin
       if (keep) begin
