@@ -74,10 +74,21 @@ proc check_bank_advance {stage} {
     return $advances
 }
 
-# Each group's buffer is given the size, from the largest down, that lands its banks
+# Each group's buffer and its banks' clock gates are given the sizes that land the banks
 # nearest to bank_clock_advance before the registers. Groups already within
-# bank_clock_tolerance of that keep their buffer. estimate renews the parasitics. Returns
-# the count of groups whose buffer changed.
+# bank_clock_tolerance of that keep their cells. estimate renews the parasitics. Returns
+# the count of groups whose cells changed.
+proc bank_gates {pins} {
+    lmap pin $pins {
+        set gate ""
+        foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$term isOutputSignal]} { set gate [$term getInst] }
+        }
+        if {$gate eq ""} { error "bank clock pin [get_full_name $pin] has no driver" }
+        set gate
+    }
+}
+
 proc tune_bank_clock {stage estimate} {
     set corner [lindex $::corners 0]
     set target [expr {[register_latency $corner] - $::bank_clock_advance}]
@@ -85,22 +96,29 @@ proc tune_bank_clock {stage estimate} {
     dict for {group pins} [bank_clock_pins] {
         set buffer [[ord::get_db_block] findInst bank_clock_group_$group]
         if {$buffer eq "NULL"} { error "$stage: bank group $group has no buffer bank_clock_group_$group" }
+        set gates [bank_gates $pins]
         set time [mean [lmap pin $pins { clock_arrival $pin $corner }]]
         if {abs($time - $target) <= $::bank_clock_tolerance} continue
-        set before [[$buffer getMaster] getName]
+        set before [list [[$buffer getMaster] getName] [[[lindex $gates 0] getMaster] getName]]
         set best ""
-        foreach master [lreverse $::bank_clock_buffer_sizes] {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            uplevel #0 $estimate
-            set time [mean [lmap pin $pins { clock_arrival $pin $corner }]]
-            if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
-                set best [list $master $time]
+        foreach gate_master $::bank_clock_gate_sizes {
+            foreach gate $gates { $gate swapMaster [[ord::get_db] findMaster $gate_master] }
+            foreach master [lreverse $::bank_clock_buffer_sizes] {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+                uplevel #0 $estimate
+                set time [mean [lmap pin $pins { clock_arrival $pin $corner }]]
+                if {$best eq "" || abs($time - $target) < abs([lindex $best 2] - $target)} {
+                    set best [list $master $gate_master $time]
+                }
             }
         }
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        lassign $best master gate_master time
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        foreach gate $gates { $gate swapMaster [[ord::get_db] findMaster $gate_master] }
         uplevel #0 $estimate
-        puts [format "%s: bank_clock_group_%s as %s, banks at %.1f ps for %.1f ps" $stage $group {*}$best $target]
-        if {[lindex $best 0] ne $before} { incr changed }
+        puts [format "%s: bank_clock_group_%s as %s with gates %s, banks at %.1f ps for %.1f ps" \
+            $stage $group $master $gate_master $time $target]
+        if {[list $master $gate_master] ne $before} { incr changed }
     }
     return $changed
 }

@@ -5,14 +5,23 @@ set reports $::env(FLOW_REPORTS)
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Bank clock pins off the net
-# The tree builder would put the banks on a macro tree and clock them well before the
-# registers, so their branch is built by hand once the register tree stands.
+# Bank clock gates off the net
+# Each bank has a clock gate of its own at its clock pin. The tree builder would put the
+# banks on a macro tree and clock them well before the registers, so their branch is built
+# by hand once the register tree stands.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $bank_master} {
-        [$inst findITerm clk] disconnect
-        lappend banks $inst
+        set gate ""
+        foreach pin [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$pin isOutputSignal]} { set gate [$pin getInst] }
+        }
+        if {$gate eq "" || [[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+            error "Clock: bank [$inst getName] is not driven by a clock gate"
+        }
+        [$gate findITerm CLK] disconnect
+        $gate swapMaster [[ord::get_db] findMaster $bank_clock_gate]
+        lappend banks $inst $gate
     }
 }
 
@@ -21,15 +30,69 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Event register ahead of the tree
+# ev_data is timed against the mean register arrival with a 0 ps minimum delay, and the
+# derates open a further 10% of the latency between launch and capture. At the mean the
+# event register needed three hold buffers a bit, so its gate is moved up the tree and
+# sized to clock it ingress_clock_advance ahead of the mean.
+set ingress_gate [$block findInst u_ingress.u_ingress_gate.u_cell]
+if {$ingress_gate eq "NULL"} { error "Clock: no ingress clock gate" }
+set ingress_pins [get_pins u_ingress.event_raw*/CLK]
+if {![llength $ingress_pins]} { error "Clock: no event register" }
+set ingress_clock [$ingress_gate findITerm CLK]
+set ingress_nets {}
+set net [$ingress_clock getNet]
+while {$net ne "NULL"} {
+    lappend ingress_nets $net
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} break
+    set net [[$driver findITerm A] getNet]
+}
+
+# The first buffer below the gate takes up what a level of the tree is too coarse for.
+set ingress_buffer ""
+foreach pin [[[$ingress_gate findITerm GCLK] getNet] getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] findMTerm A] ne "NULL"} { set ingress_buffer [$pin getInst] }
+}
+if {$ingress_buffer eq ""} { error "Clock: the event register gate drives no buffer" }
+set target [expr {[register_latency [lindex $corners 0]] - $ingress_clock_advance}]
+set best ""
+foreach net $ingress_nets {
+    $ingress_clock disconnect
+    $ingress_clock connect $net
+    foreach master $ingress_gate_sizes {
+        $ingress_gate swapMaster [[ord::get_db] findMaster $master]
+        foreach size $cts_buffers {
+            $ingress_buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set time [mean [lmap pin $ingress_pins { clock_arrival $pin [lindex $corners 0] }]]
+            if {$best eq "" || abs($time - $target) < abs([lindex $best 3] - $target)} {
+                set best [list $net $master $size $time]
+            }
+        }
+    }
+}
+lassign $best net master size time
+$ingress_clock disconnect
+$ingress_clock connect $net
+$ingress_gate swapMaster [[ord::get_db] findMaster $master]
+$ingress_buffer swapMaster [[ord::get_db] findMaster $size]
+estimate_parasitics -placement
+puts [format "Clock: event register gate %s on %s, first buffer %s, register at %.1f ps for %.1f ps" \
+    $master [$net getName] $size $time $target]
+
 # Bank branch
 # The banks are clocked about bank_clock_advance before the mean of the core registers, so
 # that their 50 ps hold is met without strings of delay cells. Their own paths are short and
 # pay for it in setup.
 puts [format "Clock: mean register latency %.1f ps at %s" [register_latency [lindex $corners 0]] [lindex $corners 0]]
 
-# Each bank gets a buffer at its clock pin, and each bank group a buffer that drives these,
-# fed from a trunk buffer of their own beside the clock pin. On the root net of the tree
-# their wires would slow every register by some 20 ps, and a gated branch would stop them.
+# Each bank's gate stands at its clock pin, and each bank group gets a buffer that drives
+# the gates, fed from a trunk buffer of their own beside the clock pin. On the root net of
+# the tree their wires would slow every register by some 20 ps.
 proc add_buffer {master name x y output} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $::block ${name}_clk]
@@ -41,27 +104,26 @@ proc add_buffer {master name x y output} {
     return $buffer
 }
 set groups {}
-foreach bank $banks {
-    dict lappend groups [lindex [regexp -all -inline {\d+} [$bank getName]] 0] $bank
+foreach {bank gate} $banks {
+    dict lappend groups [lindex [regexp -all -inline {\d+} [$bank getName]] 0] $bank $gate
 }
 set group_buffers {}
-set bank_count 0
 dict for {group members} $groups {
     set inputs {}
     set sum_x 0.0
     set sum_y 0.0
-    foreach inst $members {
+    foreach {inst gate} $members {
         set box [[$inst findITerm clk] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set leaf [add_buffer $bank_clock_leaf "bank_clock_leaf_$bank_count" $x $y [list [$inst findITerm clk]]]
-        lappend inputs [$leaf findITerm A]
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        lappend inputs [$gate findITerm CLK]
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        incr bank_count
     }
-    set centre_x [expr {$sum_x / [llength $members]}]
-    set centre_y [expr {$sum_y / [llength $members]}]
+    set centre_x [expr {$sum_x * 2 / [llength $members]}]
+    set centre_y [expr {$sum_y * 2 / [llength $members]}]
     lappend group_buffers [add_buffer $bank_clock_buffer "bank_clock_group_$group" $centre_x $centre_y $inputs] $members
 }
 set clock_port [$block findBTerm clk]
