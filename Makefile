@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/verify.tcl flow/bank_clock.
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan pdn scan place cts route eco final gds picture check-floorplan check-slvt check-outline \
-    check-clocks handoff early signoff equiv versions ci clean FORCE
+    check-clocks idle-power hold-buffers handoff early signoff equiv versions ci clean FORCE
 all: gds
 
 # Content stamps: a stamp file changes only when the listed files or values change
@@ -169,9 +169,24 @@ check-clocks: $(RESULTS)/9_final.odb
 	@for corner in $(CLOCK_CORNERS); do \
 	    FLOW_TOP=$(TOP) CHECK_CORNER=$$corner CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/final.spef \
 	        CHECK_SDC=$(SDC_FUNC) CHECK_EDIT=$(CHECK_EDIT) $(VIEWER_RUN) checks/clock_tree.tcl > $(LOGS)/clocks_$$corner.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|Clock arrivals|  )' $(LOGS)/clocks_$$corner.log | grep -v '^  [A-Za-z0-9_]*_ASAP7' ; \
+	    status=$$?; grep -E '^(PASS|FAIL|Clock arrivals|Bank clock|  )' $(LOGS)/clocks_$$corner.log | grep -v '^  [A-Za-z0-9_]*_ASAP7' ; \
 	    if [ $$status -ne 0 ]; then echo "check-clocks: failed at $$corner, log in $(LOGS)/clocks_$$corner.log"; exit 1; fi; \
 	done
+
+# Idle power: sign-off's power check, in a configuration of its own, on the idle stretch of
+# the idle run (both clocks running, no event, no APB access), held to 10 mW at TT
+IDLE_CONFIG := signoff/mbp_slice_idle.toml
+IDLE_RUN = $(FLOW_BUILD)/idle_power_run
+IDLE_LIMIT_MW := 10
+idle-power: $(RESULTS)/final.gds
+	@mkdir -p $(LOGS)
+	@signoff run $(IDLE_CONFIG) -D build=$(FLOW_BUILD) --only power --out $(IDLE_RUN) > $(LOGS)/idle_power.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR)|note: activity' $(LOGS)/idle_power.log; \
+	    python3 checks/power_limit.py $(IDLE_RUN)/report.json $(IDLE_LIMIT_MW)
+
+# Hold buffers by port group and by the register they feed, on the final DEF
+hold-buffers: $(RESULTS)/9_final.odb
+	FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/final.def $(VIEWER_RUN) checks/hold_buffers.tcl 2>&1 | sed -n '/^Hold buffers/,$$p'
 
 # Hand-off views, all from the final database: GDS, netlist, LEF abstract, a Liberty model
 # for each corner, parasitics, the constraints of each mode, pin order, bump map, the IR

@@ -75,6 +75,34 @@ foreach corner [list $corner] {
         }
     }
 }
+# Bank clock gates: each bank is clocked through a gate of its own on its group's buffer,
+# and the enable of each meets the gate's setup and hold at this corner
+set gate_table {}
+dict for {group pins} $banks {
+    foreach gate [bank_gates $pins] {
+        set feed ""
+        if {[[$gate getMaster] findMTerm GCLK] ne "NULL"} {
+            foreach term [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$term isOutputSignal]} { set feed [[$term getInst] getName] }
+            }
+        }
+        judge bank_gated/[$gate getName] [expr {$feed eq "bank_clock_group_$group"}] \
+            [expr {$feed eq "" ? "[[$gate getMaster] getName] drives the bank, not a clock gate" : "clock gate fed by $feed"}]
+        if {$feed eq ""} continue
+        set enable [get_pins [$gate getName]/ENA]
+        set setup [get_property $enable slack_max]
+        set hold [get_property $enable slack_min]
+        set timed [expr {[string is double -strict $setup] && [string is double -strict $hold] && abs($setup) < 1e6 && abs($hold) < 1e6}]
+        judge bank_gate/$corner/[$gate getName] [expr {$timed && $setup >= 0 && $hold >= 0}] \
+            [expr {$timed ? [format "enable setup slack %.1f ps, hold slack %.1f ps" $setup $hold] : "enable not timed"}]
+        if {$timed} { lappend gate_table [format "%-6s %-60s %8.1f %8.1f" $corner [$gate getName] $setup $hold] }
+    }
+}
+puts "Bank clock gate enables, slack in ps:"
+foreach line $gate_table {
+    puts "  $line"
+}
+
 puts "Clock arrivals in ps, mean of early and late:"
 foreach line $table {
     puts "  $line"

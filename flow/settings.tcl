@@ -89,7 +89,7 @@ set bank_clock_tolerance 4
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set bank_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set bank_clock_gate ICGx8DC_ASAP7_75t_L
-set bank_clock_gate_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set bank_clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 # The event register's clock gate hangs where the register lands nearest this far ahead of
 # the mean register arrival at the slow corner, inside the 40 ps port register skew limit.
 set ingress_clock_advance 28
