@@ -56,6 +56,9 @@ module mbp_bank_group #(
     );
   end
 
+  // A read that the event uses clocks every bank of the group
+  assert property (@(posedge clk) disable iff (reset) read_request && read_needed |=> &clock_enable);
+
   // Read data registers
   mbp_clock_gate u_read_gate (
     .clk         (clk),

@@ -241,6 +241,9 @@ module mbp_ingress (
     event_sequence <= middle_sequence;
   end
 
+  // The banks' read enable and the forward select take the same test
+  assert property (@(posedge clk) disable iff (reset) stage_valid[0] |=> issue_read == $past(read_needed));
+
   // A row whose write is still pending when this event reads it (the events
   // two and four edges ahead) must be forwarded to it.
   assert property (@(posedge clk) disable iff (reset)

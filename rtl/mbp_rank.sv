@@ -121,6 +121,15 @@ module mbp_rank #(
     end
   end
 
+  // The write masks count on empty levels being all-zero words, behind every
+  // held level of the row
+  for (genvar level = 0; level < DEPTH; level++) begin : gen_empty
+    assert property (@(posedge clk) rank_capture && !held[level] |-> word[level] == '0);
+    if (level + 1 < DEPTH) begin : gen_packed
+      assert property (@(posedge clk) rank_capture && held[level + 1] |-> held[level]);
+    end
+  end
+
   // Insert or not
   assign any_match = |match;
   assign any_insert = !any_match & insert_allowed & !better[DEPTH-1];

@@ -100,19 +100,18 @@ module mbp_update #(
       assign preceding_better = 1'b1;
     end
 
-    // An insert always writes level 0
+    // Held levels sit at the front of the row, so a shifted level can only
+    // change where it or the level before it holds a word. Level 0 takes the
+    // inserted word into an empty row.
     if (level == 0) begin : gen_held_first
       assign neighbour_held = 1'b1;
-    end else if (level + 1 < DEPTH) begin : gen_held_middle
-      assign neighbour_held = held[level - 1] | held[level + 1];
-    end else begin : gen_held_last
+    end else begin : gen_held_next
       assign neighbour_held = held[level - 1];
     end
 
     assign keep = level_better[level] | !(deleting | inserting);
 
-    // A kept level changes only where the event matched it, and a shifted one
-    // only where it or a neighbour holds a word
+    // A kept level changes only where the event matched it
     assign write_mask[level] = row_fresh | level_changing[level] | (!keep & (held[level] | neighbour_held));
 
     always_comb begin
