@@ -122,3 +122,105 @@ proc tune_bank_clock {stage estimate} {
     }
     return $changed
 }
+
+# The event register's clock gate and the first buffer below it are given the sizes, and
+# with move set the net of the register tree above it, that clock the event register
+# nearest to ingress_clock_advance before the mean register arrival at the slow corner. A
+# register already within bank_clock_tolerance of that keeps its cells. estimate renews
+# the parasitics. Returns 1 where a cell or the net changed.
+proc ingress_clock_pins {} {
+    set pins [get_pins u_ingress.event_raw*/CLK]
+    if {![llength $pins]} { error "no event register" }
+    return $pins
+}
+
+proc ingress_advance {corner} {
+    expr {[register_latency $corner] - [mean [lmap pin [ingress_clock_pins] { clock_arrival $pin $corner }]]}
+}
+
+proc tune_ingress_clock {stage estimate move} {
+    set corner [lindex $::corners 0]
+    set block [ord::get_db_block]
+    set gate [$block findInst u_ingress.u_ingress_gate.u_cell]
+    if {$gate eq "NULL"} { error "$stage: no event register clock gate" }
+    set pins [ingress_clock_pins]
+    set target [expr {[register_latency $corner] - $::ingress_clock_advance}]
+    set time [mean [lmap pin $pins { clock_arrival $pin $corner }]]
+    if {abs($time - $target) <= $::bank_clock_tolerance} { return 0 }
+
+    set buffer ""
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] findMTerm A] ne "NULL"} { set buffer [$pin getInst] }
+    }
+    if {$buffer eq ""} { error "$stage: the event register gate drives no buffer" }
+
+    # Nets from the register tree's buffer nearest the gate up to the root, or the gate's
+    # own net alone. The nearest buffer, not the gate's own driver, so that a gate moved up
+    # at one stage can come down again at the next.
+    set clock [$gate findITerm CLK]
+    set before [list [$clock getNet] [[$gate getMaster] getName] [[$buffer getMaster] getName]]
+    set net [$clock getNet]
+    if {$move} {
+        lassign [$gate getLocation] gate_x gate_y
+        set nearest ""
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_*_clk [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $inst $distance] }
+        }
+        if {$nearest ne ""} { set net [[[lindex $nearest 0] findITerm Y] getNet] }
+    }
+    # The clock port's own net is left out: its driver is the neighbour's buffer, and the
+    # gate's wire there would slow the whole tree.
+    set nets {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} break
+        lappend nets $net
+        if {!$move} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $nets]} { error "$stage: the event register gate is not on the register tree" }
+
+    set best ""
+    foreach net $nets {
+        $clock disconnect
+        $clock connect $net
+        foreach master $::ingress_gate_sizes {
+            $gate swapMaster [[ord::get_db] findMaster $master]
+            foreach size $::cts_buffers {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                uplevel #0 $estimate
+                set time [mean [lmap pin $pins { clock_arrival $pin $corner }]]
+                if {$best eq "" || abs($time - $target) < abs([lindex $best 3] - $target)} {
+                    set best [list $net $master $size $time]
+                }
+            }
+        }
+    }
+    lassign $best net master size time
+    $clock disconnect
+    $clock connect $net
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    uplevel #0 $estimate
+    puts [format "%s: event register gate %s on %s, first buffer %s, register at %.1f ps for %.1f ps" \
+        $stage $master [$net getName] $size $time $target]
+    return [expr {[list $net $master $size] ne $before}]
+}
+
+# The event register must stay ahead of the mean, and within the port register skew
+# limit of it, at the slow corner
+proc check_ingress_advance {stage} {
+    set corner [lindex $::corners 0]
+    set advance [ingress_advance $corner]
+    lassign $::ingress_clock_window least most
+    puts [format "%s: event register clocked %.1f ps before the registers at %s" $stage $advance $corner]
+    if {$advance < $least || $advance > $most} {
+        error [format "the event register is clocked %.1f ps ahead of the registers, outside %s to %s ps" $advance $least $most]
+    }
+}

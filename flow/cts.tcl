@@ -35,54 +35,7 @@ estimate_parasitics -placement
 # derates open a further 10% of the latency between launch and capture. At the mean the
 # event register needed three hold buffers a bit, so its gate is moved up the tree and
 # sized to clock it ingress_clock_advance ahead of the mean.
-set ingress_gate [$block findInst u_ingress.u_ingress_gate.u_cell]
-if {$ingress_gate eq "NULL"} { error "Clock: no ingress clock gate" }
-set ingress_pins [get_pins u_ingress.event_raw*/CLK]
-if {![llength $ingress_pins]} { error "Clock: no event register" }
-set ingress_clock [$ingress_gate findITerm CLK]
-set ingress_nets {}
-set net [$ingress_clock getNet]
-while {$net ne "NULL"} {
-    lappend ingress_nets $net
-    set driver ""
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
-    if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} break
-    set net [[$driver findITerm A] getNet]
-}
-
-# The first buffer below the gate takes up what a level of the tree is too coarse for.
-set ingress_buffer ""
-foreach pin [[[$ingress_gate findITerm GCLK] getNet] getITerms] {
-    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] findMTerm A] ne "NULL"} { set ingress_buffer [$pin getInst] }
-}
-if {$ingress_buffer eq ""} { error "Clock: the event register gate drives no buffer" }
-set target [expr {[register_latency [lindex $corners 0]] - $ingress_clock_advance}]
-set best ""
-foreach net $ingress_nets {
-    $ingress_clock disconnect
-    $ingress_clock connect $net
-    foreach master $ingress_gate_sizes {
-        $ingress_gate swapMaster [[ord::get_db] findMaster $master]
-        foreach size $cts_buffers {
-            $ingress_buffer swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -placement
-            set time [mean [lmap pin $ingress_pins { clock_arrival $pin [lindex $corners 0] }]]
-            if {$best eq "" || abs($time - $target) < abs([lindex $best 3] - $target)} {
-                set best [list $net $master $size $time]
-            }
-        }
-    }
-}
-lassign $best net master size time
-$ingress_clock disconnect
-$ingress_clock connect $net
-$ingress_gate swapMaster [[ord::get_db] findMaster $master]
-$ingress_buffer swapMaster [[ord::get_db] findMaster $size]
-estimate_parasitics -placement
-puts [format "Clock: event register gate %s on %s, first buffer %s, register at %.1f ps for %.1f ps" \
-    $master [$net getName] $size $time $target]
+tune_ingress_clock Clock {estimate_parasitics -placement} 1
 
 # Bank branch
 # The banks are clocked about bank_clock_advance before the mean of the core registers, so
@@ -153,9 +106,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# Repair moves the registers' mean arrival by a few ps, so the banks follow it.
+# Repair moves the registers' mean arrival by a few ps, so the banks and the event register
+# follow it.
 estimate_parasitics -placement
-if {[tune_bank_clock Clock {estimate_parasitics -placement}]} {
+set retuned [tune_bank_clock Clock {estimate_parasitics -placement}]
+incr retuned [tune_ingress_clock Clock {estimate_parasitics -placement} 1]
+if {$retuned} {
     detailed_placement
 }
 check_placement -verbose

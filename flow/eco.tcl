@@ -16,6 +16,7 @@ report_worst_slack -min -digits 1 >> $reports/eco_before.rpt
 remove_fillers
 global_route -start_incremental
 tune_bank_clock ECO {}
+tune_ingress_clock ECO {} 0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $setup_margin
 foreach change $changes {

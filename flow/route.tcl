@@ -10,6 +10,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 tune_bank_clock Route {estimate_parasitics -global_routing}
+tune_ingress_clock Route {estimate_parasitics -global_routing} 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement

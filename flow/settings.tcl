@@ -93,6 +93,7 @@ set bank_clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 # The event register's clock gate hangs where the register lands nearest this far ahead of
 # the mean register arrival at the slow corner, inside the 40 ps port register skew limit.
 set ingress_clock_advance 28
+set ingress_clock_window {15 36}
 set ingress_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set hold_margin 5
 # The router's own options for hold repair, if any, come from the tool hooks.

@@ -118,6 +118,7 @@ if {$stage in {place final}} {
 if {$stage in {cts final}} {
     lappend checked "bank clock"
     if {[catch {check_bank_advance Verify} message]} { lappend faults $message }
+    if {[catch {check_ingress_advance Verify} message]} { lappend faults $message }
 }
 
 foreach fault $faults {
