@@ -95,7 +95,9 @@ set bank_clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 set ingress_clock_advance 28
 set ingress_clock_window {15 36}
 set ingress_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set hold_margin 5
+# Hold repair keeps 7 ps in hand: sign-off's extraction reads about 9% less wire capacitance
+# than the flow's own, and at FF its hold came out up to 1.4 ps lower than the flow's.
+set hold_margin 7
 # The router's own options for hold repair, if any, come from the tool hooks.
 set hold_repair_options {}
 # Repair works on every path under 40 ps at the slow corner, the setup margin that the
