@@ -149,3 +149,10 @@ built = "$build/handoff/mbp_slice_pins.csv"
 [[rebuilt]]
 committed = "views/mbp_slice_bumps.csv"
 built = "$build/handoff/mbp_slice_bumps.csv"
+
+# The project's extra testbench: the bank write cases, counted for coverage and mutants
+[[extra_bench]]
+top = "mbp_cases_tb"
+files = ["tb/mbp_model.sv", "tb/mbp_source.sv", "tests/mbp_cases_tb.sv"]
+plusargs = ["+test=cases +seed=1", "+test=cases +seed=2", "+test=cases +seed=3"]
+timescale = "1ns/1ps"
