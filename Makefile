@@ -364,7 +364,7 @@ SIGNOFF_JOBS ?= 8
 # The drop maps, sign-off's extraction and the hand-off come first, since sign-off proves
 # the committed views equal to the ones just built. The Liberty check runs beside the
 # sign-off command, and the marker check reads its drc report. Every check runs even when an earlier one fails.
-OWN_CHECKS := check-slvt check-outline check-clocks xcheck scan-flush drc-pins
+OWN_CHECKS := check-slvt check-outline check-clocks idle-power xcheck scan-flush drc-pins
 signoff: $(RESULTS)/final.gds
 	$(MAKE) -j 2 ir $(SIGNOFF_RC)/SS.spef
 	$(MAKE) handoff
