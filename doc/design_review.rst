@@ -118,7 +118,75 @@ the plan added the rows S1 to S3. Test names are the testbench runs
        on issue.
      - ``resets`` (last two rows before the reset used first after it)
 
-Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
+The power change of release 1.3 (per-bank clock gates, write masks and skipped reads) was
+reviewed twice by reading, independently of its author, for faults across the change.
+Its rows are P1 to P6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock tree stage still took every bank's clock pin off its net and hung it on
+       a leaf buffer of the bank branch, so the new gates drove nothing and every bank
+       was clocked on every edge. No function check could see it, since an ungated bank
+       rewrites its own word.
+     - blocker
+     - The bank branch feeds each bank's gate, which stands where the leaf buffer stood.
+     - ``make check-clocks`` fails where a bank is not driven by a gate on its group's
+       buffer (seen failing on ``tests/faults/bank_gate_bypassed.tcl``); sign-off's power
+       check (banks 41.9 mW on the window, 1.8 mW idle)
+   * - P2
+     - The first event on a row after a core reset that changes nothing (a reduce at a
+       price that is not held) writes no bank without the fresh-row term, and the row's
+       old levels come back at the next add. The locked testbench passes without the term.
+     - major
+     - A row whose valid bit was clear is written whole (``row_fresh``).
+     - The extra testbench's ``cases`` runs (first events after a core reset on rows
+       that hold old content)
+   * - P3
+     - The write masks and the skipped reads rely on facts that nothing asserted: empty
+       levels are all-zero words behind every held level, every read that the event uses
+       clocks every bank, and the banks' read test is the forward select's.
+     - minor
+     - RTL assertions on all three.
+     - Every testbench run
+   * - P4
+     - The mask's term for the level after a shifted one never changes the mask, since
+       held levels sit at the front of the row.
+     - remark
+     - The term is dropped.
+     - Shadow checks of the reading (below)
+   * - P5
+     - The bank wrappers' assertions, and one each in the egress and ingress, fire in the
+       first 2 ns of a run from a random two-state start, before the synchronized reset
+       acts.
+     - remark
+     - None: sign-off runs the RTL from a zero start and the netlists without
+       assertions. Listed as a weakness.
+     - Not covered
+   * - P6
+     - At full rate the saving is small: every event reads all 14 banks, and the
+       workload's inserts and deletes within the window write about ten.
+     - remark
+     - Reads are skipped where the event's words are forwarded or the row is not valid.
+       The rest is in the workload (specification, Bank clocking).
+     - Sign-off's power check on the window
+
+The second review ran a copy of the RTL with shadow checks in Verilator over 124 runs of
+the locked testbench (the ten runs, 104 more seeds and the ten at ``DEPTH`` 10, from
+random starts): no bank left unclocked on a write edge would have changed, every read
+that an event used was clocked, stale read data replaced by random words never reached an
+output, and every empty level was an all-zero word. Two broken copies (the bank enable
+taken from the registered read test, and the mask's term moved to the next level) failed
+9 of the 10 runs. The copy and its checks are not part of the project.
+
+Every row is closed by its test or run, but P5, which is listed. The whole sign-off runs r08, r10, r11, r13 and
 r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
 ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as
 the sign-off command's fault in the pending list (Runs, r08 to r14). The block is

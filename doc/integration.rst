@@ -223,19 +223,25 @@ so that its straps lie under the bumps.
 
    * - Figure
      - Value
-   * - Peak power, workload at TT
-     - 63.1 mW (49.3 mW in the banks)
-   * - Idle power, every clock running and no events, at TT
-     - at most 66.1 mW, an estimate without activity in which every gated branch
-       is counted as running; the banks draw 48.9 mW of it, since the kit's model
-       charges each bank clock edge whether or not the bank is enabled
+   * - Peak power, the workload's sustained window at TT
+     - 57.4 mW (41.9 mW in the banks)
+   * - Peak power where every event writes every bank, an estimate
+     - about 65 mW, as release 1.2 drew on the same window; the grid is sized for it
+   * - Idle power, both clocks running and no events, at TT
+     - 3.1 mW (1.8 mW of it the banks' leakage)
    * - Static drop at 1.25 times the peak, VDD and VSS
-     - 1.66% and 2.26%
+     - 1.47% and 2.05%
    * - Block's share of the 3% drop budget
      - the whole 3%, from the bump down
 
+The peak is sign-off's power check over the testbench's sustained window, and the idle
+figure the same check over 2,500 cycles of a run that holds both clocks running and sends
+no event and no APB access. A bank is clocked only when it reads or writes, so the block's
+current follows its event rate: a burst of inserts or deletes at level 0, which write all
+14 banks, draws what release 1.2 drew on every event.
+
 A drop in the package or in the bumps adds to the block's and must be taken from the
-chip's own budget. The block's measured 2.26% leaves 0.74 points of it.
+chip's own budget. The block's measured 2.05% leaves 0.95 points of it.
 
 Keep-outs and routing over the block
 ------------------------------------

@@ -22,8 +22,15 @@ The macros power up with random contents and no reset clears them. A 256-bit
 row-valid register, cleared by the core reset, stands in front of them, and a
 row whose bit is clear reads as empty. The bit is set when an event for its row
 is issued, not when the write lands, because forwarding covers an event that
-reads the row before the write. Every issued event writes its whole row back,
-changed or not.
+reads the row before the write.
+
+An event writes back only the levels that it may change: the level it matches,
+and every level that an insert or a delete shifts where that level or the one
+before it holds a word (held levels always sit at the front of the row, and two
+empty levels are equal). The first event on a row whose valid bit was clear
+writes the whole row, empty levels as zeros, since the banks may hold anything
+there. An event reads the banks only when it uses what they hold, that is, for a
+valid row that is not forwarded. Bank clocking below gives why.
 
 Pipeline
 --------
@@ -172,10 +179,36 @@ domain shifts on its own clock, and no chain mixes domains: chains 0 to 7 are
 on ``clk`` and chain 8 on ``pclk``. Clock gates are ASAP7 ICG cells behind a
 wrapper, with ``scan_en`` on their test enable. They gate the wide registers
 by their stage-valid enables: the ingress, row, rank and result registers, the
-read registers beside the banks, the delta queue entries and the counters.
+read registers beside the banks, the delta queue entries and the counters. Each
+bank also has a gate of its own (Bank clocking).
 Where a gated group holds flip-flops with a reset, the enable also includes
 that domain's reset. The bank wrappers hold the chip enable low while
 ``scan_en`` is 1.
+
+Bank clocking
+-------------
+
+The kit's Liberty charges 1.345 pJ on each edge of a bank's clock pin, whether or not the
+bank is enabled, so a bank clocked on every edge draws 3.36 mW at 1.25 GHz. Each bank
+wrapper therefore holds a clock gate for its own bank, with ``scan_en`` on the test
+enable. An enable register per bank, beside the bank group's address register, opens the
+gate on the read edge of an event that uses the banks' words and, on a write edge, for
+the levels that the event's write mask names (Book storage). With the clock gated off,
+the bank neither reads nor writes, and the group's shared chip enable and write enable
+stay as they were. An idle block clocks no bank at all.
+
+At full rate the banks are still busy. In the workload run every event is an insert or a
+delete within the first eight levels, so an event reads 13.0 banks and writes 9.8 of the
+14 on average (3,286 events, counted in a simulation of the RTL): 22.8 bank clock pulses
+an event, where release 1.2 spent 28. An event that writes every bank draws what every
+event drew before.
+
+The gate stands in the bank channel at the bank's clock pin, where the leaf buffer of the
+bank branch stood, and the flow sizes it together with the group's buffer to keep the
+banks 60 to 80 ps ahead of the registers at SS. Its enable is launched on the register
+tree and sampled by a gate clocked about 70 ps earlier, so it has most of a cycle for
+setup and the advance on top of its hold (``make check-clocks`` reports both at SS and
+FF).
 
 Timing budgets
 --------------
@@ -184,7 +217,17 @@ The event and delta buses abut the fabric and get 320 ps of input delay and
 360 ps of output delay. With 25 ps of setup uncertainty and 5% derates on
 cells and nets, an input path has about 440 ps inside the block, which is why
 the raw event is registered before any lookup. Every output on the delta bus
-and ``ev_ready`` comes straight from a register. APB ports have 4 ns each way
+and ``ev_ready`` comes straight from a register.
+
+The input delays count from the mean register arrival, with a minimum of 0 ps. At the
+mean the event register needed about 22 ps of delay on every ``ev_data`` bit for hold at
+FF (the 10 ps hold uncertainty, the register's hold time, and the 5% derates on both
+clock paths), three hold buffers a bit in release 1.2. The flow therefore hangs the event
+register's clock gate higher in the register tree and sizes it to clock the register
+28 ps ahead of the mean at SS, inside the 40 ps port register skew limit and with its
+setup budget still over 300 ps. Its hold buffers fall from 338 to about 100, but the
+middle event register, which takes most of the event word straight from it on the same
+edge, now needs some of them instead. APB ports have 4 ns each way
 at 10 ns with 300 ps of setup uncertainty.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. The memory
@@ -220,8 +263,8 @@ its RTL name, gave these counts:
 The plan's 47,000 instances assumed a larger datapath than the RTL needs, and
 no logic is added to reach a size. Both counts are far below the plan, so the
 largest depth that the requirements accept comes nearest, and ``DEPTH`` is 14.
-Throughput does not depend on the depth, since every event reads and writes its
-whole row in parallel. With the depth chosen, the planned size became twice
+Throughput does not depend on the depth, since every event reads its whole row,
+and writes the levels that it changes, in parallel. With the depth chosen, the planned size became twice
 the 22,308 cells of the first synthesis at ``DEPTH`` 14, since synthesis settings
 alone move the count by half, and the specification's cell limit is 45,000.
 That leaves room for the clock tree, scan and repair, which took the routed
@@ -465,9 +508,9 @@ input or the solver's output cannot be read.
 Results
 ~~~~~~~
 
-Routed design of run r08, ``make ir`` on sign-off's power of the workload. The bank
-power comes from the kit's Liberty without a power view behind it, so these figures are
-estimates.
+Routed design of release 1.3, ``make ir`` on sign-off's power of the workload's sustained
+window. The bank power comes from the kit's Liberty without a power view behind it, so
+these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -479,43 +522,45 @@ estimates.
      - Limit
      - At (x, y) in um
    * - VDD
-     - 1.0 x peak, 63.1 mW
-     - 9.28 mV
-     - 1.33%
+     - 1.0 x peak, 57.4 mW
+     - 8.24 mV
+     - 1.18%
      - 2.40%
-     - (74.3, 130.4)
+     - (74.3, 110.4)
    * - VSS
-     - 1.0 x peak, 63.1 mW
-     - 12.62 mV
-     - 1.80%
+     - 1.0 x peak, 57.4 mW
+     - 11.48 mV
+     - 1.64%
      - 2.40%
-     - (28.6, 131.8)
+     - (113.2, 131.8)
    * - VDD
-     - 1.25 x peak, 78.8 mW
-     - 11.60 mV
-     - 1.66%
+     - 1.25 x peak, 71.8 mW
+     - 10.29 mV
+     - 1.47%
      - 3.00%
-     - (74.3, 130.4)
+     - (74.3, 110.4)
    * - VSS
-     - 1.25 x peak, 78.8 mW
-     - 15.78 mV
-     - 2.26%
+     - 1.25 x peak, 71.8 mW
+     - 14.35 mV
+     - 2.05%
      - 3.00%
-     - (28.6, 131.8)
+     - (113.2, 131.8)
 
-The workload draws 63.1 mW, 17% less than the 76 mW estimate, but its drop is higher
-than the estimate's. The banks take 49.3 mW (3.5 mW each, from the clock-pin energy of
-the kit's Liberty) against the 42 mW assumed, and the logic only 13.8 mW against 34 mW,
-so the load sits in the bank columns. The worst points are at the north edge over the
-banks, at the bank clock buffers and a cell beside them, under the M8 straps between
-two bump columns of the rail. VSS keeps 0.74 points of margin at 1.25 times. Sign-off's own drop
-check reads the same figures at every node, since it feeds the same points through the
-same resistances.
+The banks take 41.9 mW of the 57.4 mW, down from 49.4 mW when every bank was clocked on
+every edge (release 1.2 read 64.8 mW on the same window, 1.81% and 2.26% on VSS). The
+worst VSS point is now the bank branch's trunk buffer at the north edge, beside the clock
+port, which still switches on every edge. The grid stays as it was sized, since a stream
+of events that write every bank draws release 1.2's power. VSS keeps 0.95 points of margin
+at 1.25 times.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit cf1b106, with ``DEPTH`` 14. The whole sign-off of its
+The RTL was frozen at commit cf1b106, with ``DEPTH`` 14. Release 1.3 changes it after the
+freeze, for power: release 1.2's sign-off power report put 49.3 of its 63.1 mW in the
+banks, every one of them clocked on every edge and written on every event (Bank
+clocking). The change adds the per-bank clock gates, the write masks and the skipped
+reads, and no other unit changes. The whole sign-off of its
 layout (run r05) found no fault that needs an RTL change: its two open items
 were the counting of the banks' power, since mended in the limits, and the spacing
 of wires at the banks' pins, which the banks' own LEF sets. From here on an RTL change needs a reason from a report, a review or a
