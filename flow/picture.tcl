@@ -148,7 +148,7 @@ set text_size [expr {round($::env(PICTURE_WIDTH) / 50.0)}]
 set bank_pattern {^gen_group\\?\[([0-9]+)\\?\]\.u_bank_group\.gen_bank\\?\[([0-9]+)\\?\]}
 set banks 0
 foreach inst [$block getInsts] {
-    if {[regexp $bank_pattern [$inst getName] -> group bank]} {
+    if {[[$inst getMaster] isBlock] && [regexp $bank_pattern [$inst getName] -> group bank]} {
         incr banks
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
