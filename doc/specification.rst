@@ -593,14 +593,18 @@ The starting utilization is then 51.7%.
 Sign-off state
 --------------
 
-The design in this specification, built as release 1.0 (commit 3c12cdc, Runs r11) and
-again as releases 1.1 and 1.2 from the same routed database (Runs r13 and r14), ends the
-whole sign-off in SIGNOFF OPEN, not SIGNOFF PASS: every check passes but ``drc``, whose
-one failing rule, M4.S.2, counts the 24 nm gap that the bank's own LEF draws between
-every fourth signal pin and the end of the bank's M4 supply strip. That row of the
-pending list starts with 'tool:', and the project's marker check (``make drc-pins``),
-which stands in for it, passes. The release run fails on the same row, so the block is
-not signed off. Releases 1.1 and 1.2 change only the hand-off: in release 1.2 its SPEF is
+The design in this specification is release 1.3 (commit 8babea0, Runs r17), with the
+power change of Bank clocking. Its whole sign-off ends in SIGNOFF OPEN, not SIGNOFF PASS:
+every check passes but ``drc``, whose one failing rule, M4.S.2, counts the 24 nm gap that
+the bank's own LEF draws between every fourth signal pin and the end of the bank's M4
+supply strip. That row of the pending list starts with 'tool:', and the project's marker
+check (``make drc-pins``), which stands in for it, passes. The release run fails on the
+same row, so the block is not signed off. The peak power on the workload's sustained
+window is 57.4 mW, 11.4% under release 1.2's 64.8 mW, short of the 15% that the release
+asked, and that target stays open in the pending list with its reason.
+
+Releases 1.0 to 1.2 (commits 3c12cdc, a16e3d1 and c5456f2, Runs r11, r13 and r14) built
+one earlier routed database, with every bank clocked on every edge, and ended in the same
+verdicts. Releases 1.1 and 1.2 changed only the hand-off: in release 1.2 its SPEF is
 sign-off's own extraction, and the Liberty models' setup, hold and clock-to-output tables
-are measured on the block's own timer with it, agreeing with the block within the views
-check's 2 ps tolerance at SS, TT and FF.
+are measured on the block's own timer with it.

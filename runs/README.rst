@@ -188,6 +188,39 @@ the standard cell area without fill, taps and banks.
      - 4,563.7
      - 578
      - ``r14_release_1_2.rst``
+   * - r15
+     - release 1.2's database (c5456f2), power on the window and at idle
+     - power
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 4,563.7
+     - 578
+     - ``r15_power_baseline.rst``
+   * - r16
+     - bank gates, masks and skipped reads (e11470e to e0f8300), the event register ahead of the tree (bbb023c to e9fd5db)
+     - GDS, power
+     - +55.8
+     - 0
+     - +7.1
+     - 1 track
+     - 0
+     - 4,600.3
+     - 465
+     - ``r16_power_recovery.rst``
+   * - r17
+     - clean checkout of f5975fb (release 1.3)
+     - whole sign-off, release
+     - +63.5
+     - 0
+     - +6.2
+     - 1 track
+     - 0 (deck: 220)
+     - 4,600.3
+     - 465
+     - ``r17_release_1_3.rst``
 
 Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of

@@ -117,6 +117,17 @@ forward select. Repair worked only on failing paths. It now works on every path 
 extraction reads about 9% less wire capacitance than the flow's own, so hold repair now
 keeps 7 ps in hand (e9fd5db), and sign-off reads +6.2 ps at FF.
 
+Registers outside clock gates
+-----------------------------
+
+At idle the registers draw 0.50 mW, most of it in three groups that are clocked without
+need: the delta output register (``u_egress.output_word``, 111 flip-flops with a load
+enable and no gate, 0.17 mW), the bank groups' address registers, which load on every edge
+(0.09 mW), and the event register, whose gate opens whenever ``ev_ready`` is set, every
+other cycle (0.08 mW). At the peak all three load on nearly every cycle they are clocked,
+so gating them would save nothing there, and at idle about 0.3 mW of the 3.08 mW. They
+were left as they are, and are listed here.
+
 Tried and not kept
 ------------------
 

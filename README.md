@@ -10,63 +10,101 @@ flat ASAP7 block, with APB registers on a 100 MHz clock of their own.
 
 <img src="doc/layout.png" alt="Placed cells of mbp_slice by unit, with the banks numbered by level" width="560">
 
-Placed cells by unit and the 14 banks numbered by level, from the layout of commit
-2502012 (`make picture`).
+Placed cells by unit and the 14 banks numbered by level, from the layout of release 1.3,
+commit 8babea0 (`make picture`, the same layout as at commit f5975fb).
 
-The block is **not signed off**. Release 1.2 is commit c5456f2 (tag `release-1.2`):
-the same routed database as releases 1.0 (commit 3c12cdc) and 1.1 (commit a16e3d1),
-handed off with sign-off's own extraction as its SPEF and with Liberty models whose
-setup, hold and clock-to-output tables are measured on the block's own timer with that
-extraction. Its whole sign-off run, r14, passes every check but one: `drc` fails rule
-M4.S.2 at the banks' own pins, which the project takes as a fault of the sign-off
-command and lists with its reason under [Open items](#open-items); so the verdict is
-SIGNOFF OPEN, and the release run is SIGNOFF FAIL (see [Releases](#releases)).
+The block is **not signed off**. Release 1.3 is commit 8babea0: the RTL changed after
+its freeze, for power, because release 1.2's sign-off power report put 49.3 of its
+63.1 mW in the banks, every bank clocked on every edge and written on every event. Each
+bank now has a clock gate of its own and is clocked only when it reads or writes, an
+event writes only the levels it may change, and the flow clocks the event register ahead
+of the register tree. Its whole sign-off run, r17, passes every check but one: `drc`
+fails rule M4.S.2 at the banks' own pins, which the project takes as a fault of the
+sign-off command and lists with its reason under [Open items](#open-items); so the
+verdict is SIGNOFF OPEN, and the release run is SIGNOFF FAIL (see [Releases](#releases)).
+The peak power misses the release's 15% target (11.4%), which stays open.
 
 ## Targets and results
 
-Figures are from the whole sign-off run r14 ([record](runs/r14_release_1_2.rst)),
-`make signoff` on a clean checkout of commit c5456f2, except where a row names another
-source. The layout is that of runs r06, r08, r10, r11 and r13 (the same `final.def`),
-and every sign-off figure equals theirs.
+Figures are from the whole sign-off run r17 ([record](runs/r17_release_1_3.rst)),
+`make signoff` on a clean checkout of commit 8babea0, except where a row names another
+source.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +44.0 ps | sign-off r14, c5456f2, `func` at SS |
-| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r14, c5456f2 |
-| Hold | SS and FF | +4.1 ps (FF), +18.8 ps (SS) | sign-off r14, c5456f2 |
-| Scan shift | 100 MHz | setup +623 ps, hold +4.1 ps | sign-off r14, c5456f2, `shift` |
-| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r14, c5456f2, testbench workload run |
-| Event to first delta | at most 9 cycles | 7 cycles | sign-off r14, c5456f2, every run without back-pressure |
-| Cells | at most 45,000 | 22,250 logic cells, 25,555 placed | sign-off r14, c5456f2 |
-| SLVT share | at most 35% of cells | 5.7% of the final netlist | `make check-slvt`, r14, c5456f2 |
-| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r14 and `make check-outline`, c5456f2 |
-| Port register skew | ASAP7: 5% or 30 ps | 9.7 ps | sign-off r14, c5456f2 |
-| Clock | tree built, slew at most 60 ps | 229 ps insertion at SS, 20.7 ps skew, 32.3 ps slew | sign-off r14, c5456f2 |
-| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.3 to 73.0 ps | `make check-clocks`, r14, c5456f2 |
-| Static drop, sign-off | 2.4% at the workload's power | 1.80% (VSS), 1.33% (VDD) at 63.1 mW | sign-off r14, c5456f2 |
-| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.26% (VSS), 1.66% (VDD) at 78.8 mW | `make ir`, r14, c5456f2 |
-| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r14, c5456f2 |
-| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (204 in 62 windows)**, the command's fault, open | sign-off r14 and `make drc-pins`, c5456f2; r09 on the same layout (commit 2502012) |
-| LVS | clean | pass | sign-off r14, c5456f2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r14, c5456f2 |
-| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r14 (equiv, rtl), c5456f2; `make equiv` in CI |
-| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r14 (rebuilt), c5456f2 |
-| Liberty model against the block | own check, 2 ps, on sign-off's extraction: every setup and hold table at its four corners, every clock-to-output table at both ends of its clock transition | within 0.01 ps at SS, TT and FF on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make check-views`, r14, c5456f2 |
+| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV; release 1.3 keeps at least +39 ps | setup +63.5 ps | sign-off r17, 8babea0, `func` at SS |
+| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r17, 8babea0 |
+| Hold | SS and FF; release 1.3 keeps at least +4.1 ps at FF | +6.2 ps (FF), +25.2 ps (SS) | sign-off r17, 8babea0 |
+| Scan shift | 100 MHz | setup +550 ps, hold +6.2 ps | sign-off r17, 8babea0, `shift` |
+| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r17, 8babea0, testbench workload run |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r17, 8babea0, every run without back-pressure |
+| Cells | at most 45,000 | 22,492 logic cells, 25,918 placed | sign-off r17, 8babea0 |
+| SLVT share | at most 35% of cells | 6.4% of the final netlist | `make check-slvt`, r17, 8babea0 |
+| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r17 and `make check-outline`, 8babea0 |
+| Port register skew | ASAP7: 5% or 30 ps | 26.5 ps (the event register, 25 ps ahead by design) | sign-off r17, 8babea0 |
+| Clock | tree built, slew at most 60 ps | 232 ps insertion at SS, 38.1 ps skew, 28.8 ps slew | sign-off r17, 8babea0 |
+| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.9 to 71.3 ps | `make check-clocks`, r17, 8babea0 |
+| Bank clock gates | every bank on a gate of its own, enable timed at SS and FF | 14 of 14; enable setup at least 309 ps (SS), hold at least 107 ps (FF) | `make check-clocks`, r17, 8babea0 |
+| Peak power, sustained window | 15% below release 1.2's 64.82 mW | **57.43 mW, 11.4% below**, open | sign-off r17, 8babea0; baseline r15 |
+| Idle power, with activity | at most 10 mW at TT | 3.08 mW | `make idle-power`, r17, 8babea0 |
+| Hold buffers on `ev_data` | at least halved from 338 | 109 | `make hold-buffers`, r17, 8babea0 |
+| Static drop, sign-off | 2.4% at the workload's power | 1.64% (VSS), 1.18% (VDD) at 57.4 mW | sign-off r17, 8babea0 |
+| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.05% (VSS), 1.47% (VDD) at 71.8 mW | `make ir`, r17, 8babea0 |
+| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r17, 8babea0 |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (220 in 62 windows)**, the command's fault, open | sign-off r17 and `make drc-pins`, 8babea0 |
+| LVS | clean | pass | sign-off r17, 8babea0 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 (the locked bench alone binds at a release) | sign-off r17, 8babea0 |
+| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r17 (equiv, rtl), 8babea0; `make equiv` in CI |
+| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r17 (rebuilt), 8babea0 |
+| Liberty model against the block | own check, 2 ps, on sign-off's extraction | within 0.01 ps at SS and FF and 0.26 ps at TT, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make check-views`, r17, 8babea0 |
+
+## Power
+
+Release 1.2's sign-off power check ran over the whole workload run. Since release 1.3 it
+counts the testbench's sustained window (FIGUREs `window_start_ns` to `window_end_ns` of
+the workload run), and the idle power is sign-off's power check in a configuration of its
+own (`signoff/mbp_slice_idle.toml`), on 2,500 cycles of the extra testbench's idle run
+with both clocks running, no event and no APB access (FIGUREs `idle_start_ns` to
+`idle_end_ns`). Both are at TT. The baseline is release 1.2's routed database
+([run r15](runs/r15_power_baseline.rst)), the recovery is in
+[run r16](runs/r16_power_recovery.rst), and release 1.3's figures are from
+[run r17](runs/r17_release_1_3.rst), commit 8babea0.
+
+| Figure | Release 1.2 (r15, c5456f2) | Release 1.3 (r17, 8babea0) | Target |
+|---|---|---|---|
+| Peak, sustained window | 64.82 mW (banks 49.40) | 57.43 mW (banks 41.85), 11.4% less | 15% less, 55.10 mW: **missed**, open |
+| Peak, whole workload run | 63.05 mW | not measured | |
+| Idle, with activity | 50.30 mW (banks 48.88) | 3.08 mW (banks 1.81, their leakage) | at most 10 mW |
+| Drop at 1.0 x peak, sign-off | VSS 1.81%, VDD 1.35% | VSS 1.64%, VDD 1.18% | 2.4% |
+| Drop at 1.25 x peak, `make ir` | VSS 2.26%, VDD 1.69% at 81.0 mW | VSS 2.05%, VDD 1.47% at 71.8 mW | 3% |
+| Hold buffers on `ev_data` | 338 of 578 | 109 of 465 | at most half |
+
+An event that writes every bank, an insert or a delete at level 0, still draws what every
+event drew in release 1.2, so a stream of them draws the baseline's 64.8 mW, and the grid
+stays sized for that. The banks are what limits the peak: the workload's events all insert
+or delete within the first eight levels, so an event reads 13.0 banks and writes 9.8 of
+14, each a full clock pulse of 2.69 pJ in the kit's Liberty.
 
 ## Open items
 
-- **drc, M4.S.2** (pending row, reason `tool:`): the bank's LEF draws every fourth
-  signal pin 24 nm from the end of one of the bank's own M4 supply strips, against the
-  rule's 40 nm, and the deck counts that gap once a wire connects the pin. Router wires
-  end on the pin's inner edge and nothing passes it. The project's own check,
+- **Peak power target** (project row in the pending list): 57.43 mW on the window, 11.4%
+  below release 1.2's 64.82 mW against the 15% asked. Three attempts, each measured by
+  sign-off on the window, leave it there ([run r16](runs/r16_power_recovery.rst)): the
+  per-bank gates and write masks, the skipped reads and tighter masks, and cell power
+  recovery with a leaner clock tree (not kept). What remains is the banks' reads and
+  writes that the workload needs, and 15.6 mW spread over registers, clock tree and logic.
+- **drc, M4.S.2** (pending row, reason `tool:`, retried in run r17): the bank's LEF draws
+  every fourth signal pin 24 nm from the end of one of the bank's own M4 supply strips,
+  against the rule's 40 nm, and the deck counts that gap once a wire connects the pin.
+  Router wires end on the pin's inner edge and nothing passes it. The project's own check,
   `make drc-pins`, stands in: every M4.S.2 marker must lie at such a pin, and in every
   run so far every one has. The deck is sampled: seven more seeds
   ([run r09](runs/r09_drc_windows.rst)) checked 140 of the 308 windows and found no
   other rule; the other 168 windows, mostly over the banks and in the east quarter, are
   not checked by sign-off. The flow's own deck ran on M2 to M9 and V3 to V9 over the
-  whole die ([run r12](runs/r12_drc_whole_die.rst)) and found no rule that the sampled
-  windows lack; it does not see the banks' M4, and its front-end, M1, V1 and V2
-  sections did not finish.
+  whole die ([run r12](runs/r12_drc_whole_die.rst), release 1.2's layout) and found no
+  rule that the sampled windows lack; it does not see the banks' M4, and its front-end,
+  M1, V1 and V2 sections did not finish. It was not run again on release 1.3's layout.
 - **Liberty models**: the setup, hold and clock-to-output tables are measured with the
   timer that `make check-views` then holds them to, OpenROAD's on sign-off's own
   extraction; the output transition tables and the clock pins' insertion-delay,
@@ -76,28 +114,50 @@ and every sign-off figure equals theirs.
   to keep its own bound on both reset wires. The flow's ECO and final stages extract with
   a command of the router's own, which OpenROAD lacks (Tools of the flow, section Tool
   settings).
-- **Weaknesses**: hold at FF is thin (+4.1 ps) on register pairs behind two clock gates,
-  so a top that times the block flat must check it again; 320 of 578 hold buffers sit
-  on `ev_data` inputs, whose port registers are clocked at the late end of the tree ([run r06](runs/r06_placement_repair.rst)). Spreading the
-  bank columns over the die was tried and rejected
-  ([run r07](runs/r07_bank_columns_spread.rst)), so the east quarter still holds little
-  logic. The idle power is an estimate without activity.
+- **What the locked testbench alone misses**: the extra testbench (`tests/mbp_cases_tb.sv`,
+  counted for coverage and mutants but not at a release) catches a fresh row that is not
+  written whole after a core reset (review row P2), and in mutant draw 3 a bit of level
+  10's new quantity; the locked bench passes both. Three mutants of the fresh-row and
+  mask terms that only add writes of a word the bank already holds (a forwarded row
+  taken as fresh, a level taken as held) survive both benches, since no output can show
+  them, and the mutant check cannot prove them harmless with the banks cut out.
+- **Weaknesses**: the middle event register, which copies the event register on the same
+  edge, took 76 hold buffers when the event register moved ahead of the tree, and the
+  hold buffers into the row register move with each clock tree; hold at FF is +6.2 ps.
+  The bank wrappers' assertions fire in the first 2 ns of an RTL run from a random
+  two-state start, before the reset acts (review row P5). The idle power comes from a run
+  of the extra testbench, since the locked one has no idle stretch. Spreading the bank
+  columns over the die was tried and rejected ([run r07](runs/r07_bank_columns_spread.rst)),
+  so the east quarter still holds little logic.
 
-The RTL is frozen at commit cf1b106, with the outline fixed at a die of
-214.272 x 133.920 um and a core of 209.952 x 129.600 um (specification, section
-RTL freeze).
+The RTL was frozen at commit cf1b106 and changed after it, in release 1.3 only, for the
+power above (specification, section RTL freeze). The outline stays fixed at a die of
+214.272 x 133.920 um and a core of 209.952 x 129.600 um.
 
 ## Releases
 
 Each release is one commit, built by `make signoff` on a clean checkout with an empty
 home folder, which rebuilds every result, writes the hand-off (`build/flow/handoff`,
 manifest naming the commit) and runs the sign-off command and the project's own checks;
-then `signoff run signoff/mbp_slice.toml --release` runs on that build. All three
-releases hand off the same routed database (`9_final.odb`, sha256 2e165c61...).
+then `signoff run signoff/mbp_slice.toml --release` runs on that build. Releases 1.0 to
+1.2 hand off one routed database (`9_final.odb`, sha256 2e165c61...); release 1.3 has
+its own.
+
+### Release 1.3
+
+Commit 8babea0 ([record](runs/r17_release_1_3.rst)). The RTL changes after its freeze for
+power (see [Power](#power)): a clock gate for each bank, write masks, reads skipped where
+forwarded; the flow clocks the event register 28 ps ahead of the register tree at SS,
+repairs setup with 40 ps in hand and hold with 7 ps.
+
+| Run | Verdict |
+|---|---|
+| `make signoff` (r17) | SIGNOFF OPEN: 29 passed; open: drc (the `tool:` row); every own check passes, `check-views` and `idle-power` among them |
+| `--release` (r17) | SIGNOFF FAIL: 29 passed; failed: drc, since a release allows no open row |
 
 ### Release 1.2
 
-Commit c5456f2, tag `release-1.2` ([record](runs/r14_release_1_2.rst)). It changes the
+Commit c5456f2 ([record](runs/r14_release_1_2.rst)). It changes the
 hand-off only: the SPEF is sign-off's own extraction, and the models' setup, hold and
 clock-to-output tables are measured on it; `make check-views` holds them to the block on
 the same extraction.
@@ -109,7 +169,7 @@ the same extraction.
 
 ### Release 1.1
 
-Commit a16e3d1, tag `release-1.1` ([record](runs/r13_release_1_1.rst)). Its models'
+Commit a16e3d1 ([record](runs/r13_release_1_1.rst)). Its models'
 setup and hold tables were measured on the block's own timer with the final stage's own
 extraction, which the hand-off shipped: there they agree with the block within 0.01 ps,
 and the writer's clock-to-output within 0.89 ps, but on sign-off's extraction the block
@@ -122,7 +182,7 @@ reads them up to 8.9 ps apart at SS.
 
 ### Release 1.0
 
-Commit 3c12cdc, tag `release-1.0` ([record](runs/r11_release_1_0.rst)).
+Commit 3c12cdc ([record](runs/r11_release_1_0.rst)).
 
 | Run | Verdict |
 |---|---|
@@ -134,10 +194,10 @@ left out `ev_valid`'s worst rising setup path (10.5 ps short at SS) and was up t
 13.1 ps pessimistic at `psel` and `paddr`; the checks of release 1.1 fail those models
 at 363 points.
 
-What stays open in all three, and why: rule M4.S.2 at the banks' own pins, which the
+What stays open in all four, and why: rule M4.S.2 at the banks' own pins, which the
 project holds to be the sign-off command's fault (its own check `make drc-pins`
-passes). The hand-off goes to the top from this routed database, and **the block is
-not signed off**.
+passes). The hand-off goes to the top from release 1.3's routed database, and **the
+block is not signed off**.
 
 ## Documents
 
@@ -146,8 +206,8 @@ not signed off**.
 - [Interface](doc/interface.rst): ports, event and delta words, operations,
   registers and resets, complete enough to verify from.
 - [Integration notes](doc/integration.rst).
-- [Design review](doc/design_review.rst): the faults found in the plan, their
-  fixes and the tests that cover them.
+- [Design review](doc/design_review.rst): the faults found in the plan and in the power
+  change, their fixes and the tests that cover them.
 - [Runs](runs/README.rst): every run that decided something.
 - [Tools](tools/README.rst): the tools that run each step and their versions.
 
@@ -169,6 +229,9 @@ Python 3.
 | `make views` | Copies the small text views of the last hand-off into `views/` for committing |
 | `make check-views`, `make drc-pins` | The Liberty, LEF, pin order and bump map held to the block; the M4.S.2 markers held to the bank pins |
 | `make xcheck`, `make scan-flush` | Four-state reset check of the RTL, scan flush of the final netlist |
+| `make check-clocks` | Register tree and bank branch at SS and FF: the banks' advance, each bank on a gate of its own, and each gate's enable slack |
+| `make idle-power` | Sign-off's power check on the idle run, held to 10 mW |
+| `make hold-buffers` | Hold buffers of the final layout by port group and by the register they feed |
 
 Each own check has a target ending in `-rejects` that shows it failing on a bad input.
 `build/` may be a link to a folder elsewhere. Every stage saves its database and is
