@@ -11,3 +11,13 @@ SIM_LIBRARY := -v
 SIM_NO_TIMING := -nospecify
 
 SIM_VERSION = $(SIM) --version
+
+# Testbench runs of the assertion check, each on one thread that simulates and one that
+# builds, with every failed assertion on one line that names its label
+SIM_BENCH_RUN = $(SIM) sim --threads 1 --build-threads 1 --messages verilator
+SIM_BENCH_THREADS := 2
+SIM_TIMESCALE := --timescale
+SIM_ASSERT_FAILED := Assertion failed in
+
+# Random two-state start of one module and all below it: $(1) seed, $(2) module
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
