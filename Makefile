@@ -390,3 +390,4 @@ clean:
 
 # Own checks of the RTL and the final netlist
 include checks/checks.mk
+include checks/assertions.mk

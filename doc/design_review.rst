@@ -40,8 +40,8 @@ the plan added the rows S1 to S3. Test names are the testbench runs
      - The address register beside each bank group loads on every edge, read
        rows on odd and write rows on even edges. Write data come straight from
        the result register.
-     - RTL assertions in the bank wrapper, ``random`` (four rows at full
-       rate with read-back)
+     - RTL assertions on the bank group's address and enables, ``random`` (four rows at
+       full rate with read-back)
    * - R4
      - A zero-count load or a zero-quantity add at a new price inserts an empty
        level between held ones, and the row is no longer sorted.
@@ -167,9 +167,14 @@ Its rows are P1 to P6.
        first 2 ns of a run from a random two-state start, before the synchronized reset
        acts.
      - remark
-     - None: sign-off runs the RTL from a zero start and the netlists without
-       assertions. Listed as a weakness.
-     - Not covered
+     - Every assertion waits for the first clock edge on which its module sees the core
+       reset asserted, by a flag that only simulation builds (``reset_applied``). The bank
+       wrapper has no reset, so its checks moved to the bank group, whose registers they
+       check, and the rank takes the reset for its assertions alone. The synthesized
+       netlist is unchanged.
+     - ``make check-assertions`` (the ten runs of the locked testbench from 16 random
+       starts, and no assertion may fire), ``make check-assertions-rejects`` (a copy of
+       the RTL with one line broken for each of the 11 assertions, which must fire it)
    * - P6
      - At full rate the saving is small: every event reads all 14 banks, and the
        workload's inserts and deletes within the window write about ten.
@@ -186,7 +191,7 @@ output, and every empty level was an all-zero word. Two broken copies (the bank 
 taken from the registered read test, and the mask's term moved to the next level) failed
 9 of the 10 runs. The copy and its checks are not part of the project.
 
-Every row is closed by its test or run, but P5, which is listed. The whole sign-off runs r08, r10, r11, r13 and
+Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
 r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
 ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as
 the sign-off command's fault in the pending list (Runs, r08 to r14). The block is

@@ -10,11 +10,7 @@ module mbp_bank (
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data,
-
-  input  logic        write_slot,
-  input  logic        writing,
-  input  logic [7:0]  writing_row
+  output logic [63:0] read_data
 );
 
   logic bank_clk;
@@ -36,15 +32,5 @@ module mbp_bank (
     .clk     (bank_clk),
     .ce_in   (chip_enable & !scan_en)
   );
-
-  // Writes on odd edges and reads on even edges only
-  assert property (@(posedge clk) write_enable |-> write_slot);
-  assert property (@(posedge clk) chip_enable && !write_enable |-> !write_slot);
-
-  // A write goes to the row of the event in the write stage
-  assert property (@(posedge clk) write_enable |-> writing && (address == writing_row));
-
-  // The bank is clocked only on the group's read or write edges
-  assert property (@(posedge clk) clock_enable |-> chip_enable);
 
 endmodule

@@ -16,6 +16,7 @@ module mbp_bank_group #(
   input  logic [BANKS-1:0][63:0] write_data,
   output logic [BANKS-1:0][63:0] read_data,
 
+  // Only the assertions read these
   input  logic                   write_slot,
   input  logic                   writing,
   input  logic [7:0]             writing_row
@@ -49,15 +50,44 @@ module mbp_bank_group #(
       .chip_enable  (chip_enable),
       .write_enable (write_enable),
       .write_data   (write_data[bank]),
-      .read_data    (bank_data[bank]),
-      .write_slot   (write_slot),
-      .writing      (writing),
-      .writing_row  (writing_row)
+      .read_data    (bank_data[bank])
     );
   end
 
+`ifndef SYNTHESIS
+  // Assertions
+  // They start after the first edge with the reset asserted, since a random
+  // start holds any state until then. The flag is cleared by its declaration
+  // and goes into each antecedent, because disable iff would read the value
+  // that the same edge has just written.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  // Writes on odd edges and reads on even edges only
+  write_on_write_slot: assert property (@(posedge clk)
+    reset_applied && write_enable |-> write_slot);
+  read_off_write_slot: assert property (@(posedge clk)
+    reset_applied && chip_enable && !write_enable |-> !write_slot);
+
+  // A write goes to the row of the event in the write stage
+  write_to_writing_row: assert property (@(posedge clk)
+    reset_applied && write_enable |-> writing && (address == writing_row));
+
+  // Each bank is clocked only on the group's read or write edges
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank_check
+    clock_only_on_access: assert property (@(posedge clk)
+      reset_applied && clock_enable[bank] |-> chip_enable);
+  end
+
   // A read that the event uses clocks every bank of the group
-  assert property (@(posedge clk) disable iff (reset) read_request && read_needed |=> &clock_enable);
+  read_clocks_every_bank: assert property (@(posedge clk) disable iff (reset)
+    reset_applied && read_request && read_needed |=> &clock_enable);
+`endif
 
   // Read data registers
   mbp_clock_gate u_read_gate (

@@ -161,7 +161,23 @@ module mbp_egress (
     end
   end
 
+`ifndef SYNTHESIS
+  // Assertions
+  // They start after the first edge with the reset asserted, since a random
+  // start holds any state until then. The flag is cleared by its declaration
+  // and goes into each antecedent, because disable iff would read the value
+  // that the same edge has just written.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // The credits must keep a push from meeting a full queue
-  assert property (@(posedge clk) disable iff (reset) enqueue |-> fill < 4'(ENTRIES));
+  push_finds_room: assert property (@(posedge clk) disable iff (reset)
+    reset_applied && enqueue |-> fill < 4'(ENTRIES));
+`endif
 
 endmodule

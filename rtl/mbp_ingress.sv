@@ -241,14 +241,30 @@ module mbp_ingress (
     event_sequence <= middle_sequence;
   end
 
+`ifndef SYNTHESIS
+  // Assertions
+  // They start after the first edge with the reset asserted, since a random
+  // start holds any state until then. The flag is cleared by its declaration
+  // and goes into each antecedent, because disable iff would read the value
+  // that the same edge has just written.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // The banks' read enable and the forward select take the same test
-  assert property (@(posedge clk) disable iff (reset) stage_valid[0] |=> issue_read == $past(read_needed));
+  read_test_matches_select: assert property (@(posedge clk) disable iff (reset)
+    reset_applied && stage_valid[0] |=> issue_read == $past(read_needed));
 
   // A row whose write is still pending when this event reads it (the events
   // two and four edges ahead) must be forwarded to it.
-  assert property (@(posedge clk) disable iff (reset)
-    stage_valid[1] && stage_valid[3] && (middle_row == ingress_row) |-> issue_last);
-  assert property (@(posedge clk) disable iff (reset)
-    stage_valid[1] && stage_valid[5] && (event_row == ingress_row) |-> issue_last || issue_previous);
+  last_row_forwarded: assert property (@(posedge clk) disable iff (reset)
+    reset_applied && stage_valid[1] && stage_valid[3] && (middle_row == ingress_row) |-> issue_last);
+  pending_row_forwarded: assert property (@(posedge clk) disable iff (reset)
+    reset_applied && stage_valid[1] && stage_valid[5] && (event_row == ingress_row) |-> issue_last || issue_previous);
+`endif
 
 endmodule

@@ -8,6 +8,8 @@ module mbp_rank #(
   parameter int DEPTH = 14
 ) (
   input  logic                   clk,
+  // Only the assertions read the reset
+  input  logic                   reset,
   input  logic                   scan_en,
   input  logic                   row_capture,
   input  logic                   rank_capture,
@@ -121,14 +123,31 @@ module mbp_rank #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Assertions
+  // They start after the first edge with the reset asserted, since a random
+  // start holds any state until then. The flag is cleared by its declaration
+  // and goes into each antecedent, because disable iff would read the value
+  // that the same edge has just written.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // The write masks count on empty levels being all-zero words, behind every
   // held level of the row
   for (genvar level = 0; level < DEPTH; level++) begin : gen_empty
-    assert property (@(posedge clk) rank_capture && !held[level] |-> word[level] == '0);
+    empty_level_zero: assert property (@(posedge clk)
+      reset_applied && rank_capture && !held[level] |-> word[level] == '0);
     if (level + 1 < DEPTH) begin : gen_packed
-      assert property (@(posedge clk) rank_capture && held[level + 1] |-> held[level]);
+      held_levels_packed: assert property (@(posedge clk)
+        reset_applied && rank_capture && held[level + 1] |-> held[level]);
     end
   end
+`endif
 
   // Insert or not
   assign any_match = |match;

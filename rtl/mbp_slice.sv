@@ -203,6 +203,7 @@ module mbp_slice #(
     .DEPTH (DEPTH)
   ) u_rank (
     .clk             (clk),
+    .reset           (reset),
     .scan_en         (scan_en),
     .row_capture     (row_capture),
     .rank_capture    (rank_capture),

@@ -124,11 +124,10 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
 - **Weaknesses**: the middle event register, which copies the event register on the same
   edge, took 76 hold buffers when the event register moved ahead of the tree, and the
   hold buffers into the row register move with each clock tree; hold at FF is +6.2 ps.
-  The bank wrappers' assertions fire in the first 2 ns of an RTL run from a random
-  two-state start, before the reset acts (review row P5). The idle power comes from a run
-  of the extra testbench, since the locked one has no idle stretch. Spreading the bank
-  columns over the die was tried and rejected ([run r07](runs/r07_bank_columns_spread.rst)),
-  so the east quarter still holds little logic.
+  The idle power comes from a run of the extra testbench, since the locked one has no
+  idle stretch. Spreading the bank columns over the die was tried and rejected
+  ([run r07](runs/r07_bank_columns_spread.rst)), so the east quarter still holds little
+  logic.
 
 The RTL was frozen at commit cf1b106 and changed after it, in release 1.3 only, for the
 power above (specification, section RTL freeze). The outline stays fixed at a die of
@@ -229,6 +228,7 @@ Python 3.
 | `make views` | Copies the small text views of the last hand-off into `views/` for committing |
 | `make check-views`, `make drc-pins` | The Liberty, LEF, pin order and bump map held to the block; the M4.S.2 markers held to the bank pins |
 | `make xcheck`, `make scan-flush` | Four-state reset check of the RTL, scan flush of the final netlist |
+| `make check-assertions` | The locked testbench from 16 random two-state starts of the RTL, where no assertion may fire (review row P5) |
 | `make check-clocks` | Register tree and bank branch at SS and FF: the banks' advance, each bank on a gate of its own, and each gate's enable slack |
 | `make idle-power` | Sign-off's power check on the idle run, held to 10 mW |
 | `make hold-buffers` | Hold buffers of the final layout by port group and by the register they feed |
