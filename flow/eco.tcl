@@ -17,6 +17,8 @@ remove_fillers
 global_route -start_incremental
 tune_bank_clock ECO {}
 tune_ingress_clock ECO {} 0
+# Port budgets again against the tree as extracted (route stage)
+read_sdc $sdc_file
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $setup_margin
 foreach change $changes {

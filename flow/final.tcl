@@ -8,6 +8,8 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $results/final.spef
 read_spef $results/final.spef
+# Port budgets against the tree as extracted (route stage)
+read_sdc $sdc_file
 
 # Netlist without fill and taps
 set physical {}

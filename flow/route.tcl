@@ -11,6 +11,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 tune_bank_clock Route {estimate_parasitics -global_routing}
 tune_ingress_clock Route {estimate_parasitics -global_routing} 1
+
+# The port budgets hang on the register whose clock arrives nearest the mean, and the
+# constraints pick it when they are read. Read before any wire, they picked one 5 ps late
+# at FF, and the flow then saw every fabric input's hold 5 ps better than sign-off did.
+read_sdc $sdc_file
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
