@@ -33,7 +33,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/verify.tcl flow/bank_clock.
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn scan place cts route eco final gds picture check-floorplan check-slvt check-outline \
+.PHONY: all synth floorplan pdn scan place spares cts route eco final gds picture check-floorplan check-slvt check-outline \
     check-clocks idle-power hold-buffers handoff early signoff equiv versions ci clean FORCE
 all: gds
 
@@ -103,11 +103,16 @@ $(HASH)/place: $(RESULTS)/4_scan.odb FORCE
 $(RESULTS)/5_place.odb: $(HASH)/place
 	$(call run_stage,place,$(RESULTS)/4_scan.odb,$@)
 
-# Clock tree, routing, ECO, final views
-$(HASH)/cts: $(RESULTS)/5_place.odb FORCE
+# Spare cells, clock tree, routing, ECO, final views
+$(HASH)/spares: $(RESULTS)/5_place.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/spares.tcl flow/spare_sites.py $(call post_tcl,spares))
+$(RESULTS)/5_1_spares.odb: $(HASH)/spares
+	$(call run_stage,spares,$(RESULTS)/5_place.odb,$@)
+
+$(HASH)/cts: $(RESULTS)/5_1_spares.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl $(call post_tcl,cts))
 $(RESULTS)/6_cts.odb: $(HASH)/cts
-	$(call run_stage,cts,$(RESULTS)/5_place.odb,$@)
+	$(call run_stage,cts,$(RESULTS)/5_1_spares.odb,$@)
 
 $(HASH)/route: $(RESULTS)/6_cts.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl $(call post_tcl,route))
@@ -143,6 +148,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 scan: $(RESULTS)/4_scan.odb
 place: $(RESULTS)/5_place.odb
+spares: $(RESULTS)/5_1_spares.odb
 cts: $(RESULTS)/6_cts.odb
 route: $(RESULTS)/7_route.odb
 eco: $(RESULTS)/8_eco.odb
@@ -172,6 +178,39 @@ check-clocks: $(RESULTS)/9_final.odb
 	    status=$$?; grep -E '^(PASS|FAIL|Clock arrivals|Bank clock|  )' $(LOGS)/clocks_$$corner.log | grep -v '^  [A-Za-z0-9_]*_ASAP7' ; \
 	    if [ $$status -ne 0 ]; then echo "check-clocks: failed at $$corner, log in $(LOGS)/clocks_$$corner.log"; exit 1; fi; \
 	done
+
+# Spare cells of the final layout held to the spare stage's plan: each planned spare present
+# and in its module, inputs on its tie cells, outputs on nothing, every core flip-flop in reach
+SPARE_PLAN = $(RESULTS)/spares.csv
+spares_check = FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/final.def CHECK_PLAN=$(SPARE_PLAN) CHECK_EDIT=$(1) \
+    $(VIEWER_RUN) checks/spares.tcl > $(LOGS)/check_spares$(2).log 2>&1
+check-spares: $(RESULTS)/9_final.odb
+	@mkdir -p $(LOGS)
+	@$(call spares_check,,); status=$$?; grep -E '^(PASS|FAIL|Spares|  )' $(LOGS)/check_spares.log; \
+	    if [ $$status -ne 0 ]; then echo "check-spares: failed, log in $(LOGS)/check_spares.log"; exit 1; fi
+
+# Bad inputs, each of which must fail at the spare or flip-flop that was changed
+check-spares-rejects: $(RESULTS)/9_final.odb
+	@mkdir -p $(LOGS)
+	@for case in spare_removed:spares_present spare_output_connected:spare_outputs flop_out_of_reach:spare_reach; do \
+	    name=$${case%%:*}; item=$${case##*:}; \
+	    if $(call spares_check,tests/faults/$$name.tcl,_$$name); then \
+	        echo "check-spares-rejects: the check passed the $$name case"; exit 1; fi; \
+	    changed=$$(sed -n 's|^Fault: \([^ /]*\).*|\1|p' $(LOGS)/check_spares_$$name.log); \
+	    grep -E '^(Fault|FAIL)' $(LOGS)/check_spares_$$name.log; \
+	    test -n "$$changed" && grep -F "FAIL $$item: $$changed" $(LOGS)/check_spares_$$name.log > /dev/null || \
+	        { echo "check-spares-rejects: the $$name case failed, but not at $$item; log in $(LOGS)/check_spares_$$name.log"; exit 1; }; \
+	done
+	@echo "check-spares-rejects: the check rejected all three bad inputs"
+
+# What-if estimates of the three likely metal-only changes: the nearest free spare of each
+# joined pin and the slow corner's setup slack with the spare in the path
+spare-paths: $(RESULTS)/9_final.odb
+	@FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/final.def CHECK_SDC=$(RESULTS)/final.sdc CHECK_SPEF=$(RESULTS)/final.spef \
+	    $(VIEWER_RUN) checks/spare_paths.tcl > $(LOGS)/spare_paths.log 2>&1 || { tail -n 5 $(LOGS)/spare_paths.log; exit 1; }
+	@sed -n '/^change /,$$p' $(LOGS)/spare_paths.log
+
+.PHONY: check-spares check-spares-rejects spare-paths
 
 # Idle power: sign-off's power check, in a configuration of its own, on the idle stretch of
 # the idle run (both clocks running, no event, no APB access), held to 10 mW at TT
@@ -225,7 +264,7 @@ model_tables = FLOW_TOP=$(TOP) MODEL_CORNER=$(1) MODEL_PART=$(2) MODEL_DEF=$(RES
     $(VIEWER_RUN) flow/model_constraints.tcl
 
 # The small text views, also committed under views/
-VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.csv $(TOP)_bumps.csv
+VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.csv $(TOP)_bumps.csv $(TOP)_spares.csv
 
 handoff: $(RESULTS)/final.gds $(SIGNOFF_RC)/SS.spef
 	@test -f $(HANDOFF_IR_DIR)/ir_summary.csv || { echo "handoff: no IR maps in $(HANDOFF_IR_DIR) (ir_summary.csv is missing);" \
@@ -281,6 +320,7 @@ handoff: $(RESULTS)/final.gds $(SIGNOFF_RC)/SS.spef
 	   echo "note: each Liberty model is written in a session of its own corner, in the func mode from $(SDC_FUNC) without its set_driving_cell lines."; \
 	   echo "note: each model's setup, hold and clock-to-output tables are measured again on the block's timer with sign-off's extraction, at every point of each table, with no input delay and no clock uncertainty (flow/model_constraints.tcl)."; \
 	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \
+	   echo "note: $(TOP)_spares.csv places every spare cell of the spare stage's plan (instance, cell, lower-left corner, orientation, module)."; \
 	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the final.def of its build, with the per-instance power of sign-off's power check on the peak workload."; \
 	   echo "files:"; \
 	   cd $(HANDOFF) && find . -type f ! -name 'manifest.txt*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > $(HANDOFF)/manifest.txt.partial
@@ -364,7 +404,7 @@ SIGNOFF_JOBS ?= 8
 # The drop maps, sign-off's extraction and the hand-off come first, since sign-off proves
 # the committed views equal to the ones just built. The Liberty check runs beside the
 # sign-off command, and the marker check reads its drc report. Every check runs even when an earlier one fails.
-OWN_CHECKS := check-slvt check-outline check-clocks idle-power xcheck scan-flush drc-pins
+OWN_CHECKS := check-slvt check-outline check-clocks check-spares idle-power xcheck check-assertions scan-flush drc-pins
 signoff: $(RESULTS)/final.gds
 	$(MAKE) -j 2 ir $(SIGNOFF_RC)/SS.spef
 	$(MAKE) handoff

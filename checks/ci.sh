@@ -79,11 +79,19 @@ step flow_rejects_macro_rotated rejects "is turned to R90" \
     fault_flow macro_rotated floorplan POST_FLOORPLAN_TCL=tests/faults/macro_rotated.tcl
 step flow_rejects_open_supply rejects "is not connected" \
     fault_flow supply_open place POST_PLACE_TCL=tests/faults/supply_open.tcl
+step flow_rejects_unclocked_register rejects "unclocked register" \
+    fault_flow register_unclocked place POST_PLACE_TCL=tests/faults/register_unclocked.tcl
 
 step reset_xcheck make xcheck
 step reset_xcheck_rejects_inverted_sync make xcheck-rejects
 step equivalence make equiv
 step early make early
+step assertions make check-assertions
+step assertions_rejects make check-assertions-rejects
+
+# Spare cells on the flow's final database
+step spares make check-spares
+step spares_rejects make check-spares-rejects
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

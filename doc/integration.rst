@@ -49,6 +49,9 @@ equal to the ones it has just built.
    * - Bump map
      - ``mbp_slice_bumps.csv``
      - Every bump with its rail and centre, and the M9 straps under its pad
+   * - Spare map
+     - ``mbp_slice_spares.csv``
+     - Instance, cell, lower-left corner in um, orientation and module of every spare cell
    * - Drop maps
      - ``ir/``
      - VDD and VSS at 1.0 and 1.25 times the peak power, as pictures and as the
@@ -249,3 +252,19 @@ Keep-outs and routing over the block
 The block uses M1 to M7 for signals and M8 and M9 for its supply straps, and the LEF
 blocks M1 to M8 over the whole block. The top may route over the block on M9 only
 between the straps, and may not place cells inside the outline.
+
+Spare cells
+-----------
+
+The block holds 42 modules of spare cells, 546 cells in all (specification, Spare cells):
+in each, two LVT inverters, a NAND2, a NOR2, an AOI22, an OAI21, an XOR2, an AO22, a
+BUFx4 and two scan flip-flops of the core's kind, with every input tied to the module's
+own tie-low cell and a tie-high cell left free. No spare output drives anything, and the
+spare flip-flops are on no clock and in no scan chain. Every core flip-flop lies within
+20 um of a module centre, and every spare within 4 um of it.
+
+``mbp_slice_spares.csv`` places each spare. A metal-only change to the block
+must keep every other cell and the base layers where they are, free a spare input by
+cutting its branch of the tie net, and join a spare flip-flop's clock pin to the nearest
+leaf net of the block's register tree. The Liberty models and the LEF do not change with
+the spares, which have no path to a pin.

@@ -553,6 +553,142 @@ port, which still switches on every edge. The grid stays as it was sized, since 
 of events that write every bank draws release 1.2's power. VSS keeps 0.95 points of margin
 at 1.25 times.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a fault found after the base layers are made can be
+mended in the metal and via layers alone. They come in modules, and a stage of their own
+places the modules after global placement and before the clock tree, so that the tree,
+every repair and routing see them as fixed cells.
+
+.. list-table:: One spare module
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - Polarity, and the hold loop of a load-enable register (below)
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - A new term of two signals
+   * - ``AOI22x1``, ``OAI21x1``
+     - 1 each
+     - A changed condition of three or four signals in one stage
+   * - ``XOR2x1``
+     - 1
+     - A compare or a changed polarity under control
+   * - ``AO22x1``
+     - 1
+     - A 2:1 select with one inverter (the library has no mux), or an AND2 with one pair
+       on the tie-high cell
+   * - ``BUFx4``
+     - 1
+     - A new net longer than a spare gate can drive
+   * - ``SDFHx1``
+     - 2
+     - A new register of the core's own kind. With ``SE`` as the load enable, ``SI`` as the
+       new value and ``D`` fed from its own ``QN`` through a spare inverter it holds its
+       value between loads
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - The low tie of every input of the module; a constant 1 for a change that needs one
+
+Every cell is LVT, the flavour of the core's flip-flops. A spare joins a path that was
+closed without it, so it should be as fast as the cells around it, and the leakage of 546
+small cells is negligible beside the block's. No spare is SLVT.
+
+Every input of a module, the flip-flops' clock pins included, is tied to the module's
+``TIELOx1`` and never to a rail, so that a metal edit frees an input by cutting its branch of
+the tie net. No output drives anything. The stage marks every spare and every tie net
+do-not-touch and holds the spares in place, so that no later repair, resize or buffer
+removal touches them, and ``make check-spares`` proves on the final layout that they are
+all still there.
+
+The spare flip-flops are free. On the register tree they would add 84 sinks that do nothing
+and switch on every edge, about 0.2 mW at the peak (0.49 fF and about 1 fJ of internal
+energy a cycle each at 1.25 GHz, before the tree's own share). A change that takes a spare
+flip-flop joins its clock pin to the nearest leaf net of the tree, which lies within reach
+of every module, and adds one sink's load to that leaf. The spare flip-flops join no scan
+chain, since that would drive their outputs and cost a chain edit to free them. A
+flip-flop added by a metal change is therefore outside scan unless the change also
+threads it into the chain of its neighbour.
+
+Where the modules go
+~~~~~~~~~~~~~~~~~~~~
+
+The rule is distance. Every core flip-flop lies within 20 um, measured Manhattan between
+cell centres, of a module centre, and every spare within 4 um of its module's centre, so
+any spare of the nearest module is at most 24 um away. A change puts a spare into a path
+with a new wire on each side of it. At SS a ``NAND2x1`` drives its own pin load in 16.7 ps
+and a 24 um wire (4.2 fF at 0.173 fF/um) in 37.5 ps, so one spare gate with 24 um of wire
+each way costs about 45 ps. Repair leaves every path at least 40 ps of setup slack at SS,
+and most paths far more, so such a gate fits on all but the few closest paths. At 30 um
+the same gate would cost about 55 ps.
+
+The stage places modules in three steps:
+
+1. Along the port registers: one module for each 20 um stretch of the ingress port
+   registers (``u_ingress.event_raw``) and of the egress output register
+   (``u_egress.output_word``), 1 um above their three rows, and one for each 20 um stretch
+   of the APB and reset registers (``u_regs``, ``u_reg_cdc`` and the reset synchronizers).
+2. Over the logic by its density: the rest of 40 modules by a k-means over the placed
+   cells' area in 3 um bins, the modules of step 1 held in place, so that dense logic gets
+   more modules.
+3. By reach: a module at the unreached flip-flops nearest the farthest one, until every
+   core flip-flop is within 20 um.
+
+A centre stays 1 um clear of the banks' halos, which hold no rows. The cells of a module
+are set in two rows about its centre and legalized with the rest. On the layout of
+release 1.4 that gives 42 modules (7 ingress, 7 egress, 3 APB and reset, 23 by density and
+2 by reach), 546 cells or 2.4% of the 22,492 logic cells, and the farthest flip-flop lies
+19.3 um from its module. Spares do not count toward the planned size: the outline was
+fixed from the synthesized netlist.
+
+The stage writes its plan (module, kind, centre, instance, cell) beside its database. The
+hand-off's spare map (``mbp_slice_spares.csv``) gives each spare's instance, cell, place
+and orientation in the final layout, and ``make check-spares`` holds the layout to the
+plan: every planned spare present, of its cell and within its module, every input on a
+tie cell of its own module, no output connected, and every core flip-flop within reach.
+
+Likely changes
+~~~~~~~~~~~~~~
+
+Three kinds of change are the most likely for this block. ``make spare-paths`` finds the
+nearest free spare of each and puts it into the path in an estimate on placement wires,
+and the slack is the flow's extraction at SS, now and with the spare in the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spares taken
+     - Joins
+     - Distance
+     - Setup slack at SS
+   * - A new CONTROL bit that holds ``dl_valid`` low
+     - A flip-flop and an inverter of the APB module (the held bit on ``pclk``), a
+       flip-flop and an inverter of a ``u_regs`` module (the CONTROL bit), and an AO22 of
+       an egress module as the AND
+     - ``u_reg_cdc.held_data[1]``, ``u_regs.control_clear``, ``u_egress.dl_valid``
+     - 10.2, 9.5 and 11.4 um
+     - 172.2 ps now, 139.6 ps with the AO22 at ``dl_valid``
+   * - A changed condition of a counter's increment (the drop counter)
+     - An AO22 or AOI22 of the ``u_regs`` module, into the enable of the counter's clock
+       gate
+     - ``u_regs.g_counter[2].u_gate``
+     - 2.5 um
+     - 350.0 ps now, 320.3 ps with the spare
+   * - A changed decode term of the APB side (``pslverr``)
+     - An AO22 or NAND2 of the APB module
+     - ``u_reg_cdc.pslverr``
+     - 12.5 um
+     - 5,017.8 ps now, 4,963.7 ps with the spare (``pclk``)
+
+This is a plan on paper. The metal-only stage that makes such a change, and the sign-off
+check that holds the base layers frozen, come with the change itself.
+
 RTL freeze
 ----------
 

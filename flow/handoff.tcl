@@ -231,3 +231,22 @@ foreach site [read_bump_map $results/bumps.csv] {
 }
 close $file
 puts "Handoff: $rows bump and strap pairs in $out/${top}_bumps.csv"
+
+# Spare map: every spare of the spare stage's plan where the final layout has it
+set file [open $results/spares.csv]
+set planned [lrange [split [string trim [read $file]] \n] 1 end]
+close $file
+set file [open $out/${top}_spares.csv w]
+puts $file "# $header"
+puts $file "instance,cell,x_um,y_um,orient,module"
+foreach line $planned {
+    lassign [split $line ,] module kind centre_x centre_y name cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "Handoff: spare $name of the plan is not in the layout"
+    }
+    lassign [$inst getLocation] x y
+    puts $file [join [list $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $module] ,]
+}
+close $file
+puts "Handoff: [llength $planned] spares in $out/${top}_spares.csv"

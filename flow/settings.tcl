@@ -79,6 +79,29 @@ set place_density 0.60
 set port_register_rows 3
 set place_seed 1
 
+# Spare cells
+# A module is nine gates and two flip-flops of the core's own kind in LVT, with a tie cell
+# of each kind. Modules are spread by cell area, with modules of their own along the port
+# registers and in the APB and reset logic, until every core flip-flop lies within
+# spare_reach (Manhattan) of a module centre, and each spare within spare_radius of it.
+set spare_flavour _ASAP7_75t_L
+set spare_cells {
+    inv INVx2 inv INVx2 nand NAND2x1 nor NOR2x1 aoi AOI22x1 oai OAI21x1 xor XOR2x1 ao AO22x1 buf BUFx4
+    flop SDFHx1 flop SDFHx1
+}
+set spare_tie_low TIELOx1
+set spare_tie_high TIEHIx1
+set spare_modules 40
+set spare_reach 20.0
+set spare_radius 4.0
+set spare_margin 1.0
+set flop_masters {SDF* DFF*}
+set spare_anchors {
+    ingress above {u_ingress.event_raw*}
+    egress above {u_egress.output_word*}
+    apb centre {u_regs.* u_reg_cdc.* u_core_reset.* u_apb_reset.*}
+}
+
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L

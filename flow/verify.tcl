@@ -86,6 +86,26 @@ if {$stage in {place final}} {
     set file [open $report]
     set text [string trim [read $file]]
     close $file
+
+    # Spare flip-flops have every pin tied low, their clock too, so they are unclocked by
+    # design and their inputs are no endpoints.
+    set kept {}
+    set header ""
+    set items {}
+    foreach line [concat [split $text \n] {{}}] {
+        if {[regexp {^\s+\S} $line]} {
+            if {![regexp {^\s+spare_\d+_} $line]} { lappend items $line }
+            continue
+        }
+        if {$header ne "" && [llength $items]} { lappend kept [regsub {\d+} $header [llength $items]] {*}$items }
+        set header $line
+        set items {}
+        if {$line ne "" && ![regexp {^Warning: There (are|is) \d+ } $line]} {
+            lappend kept $line
+            set header ""
+        }
+    }
+    set text [string trim [join $kept \n]]
     set file [open $report.endpoints]
     set endpoints [split [read $file] \n]
     close $file
@@ -94,6 +114,7 @@ if {$stage in {place final}} {
     set unloaded 0
     foreach line $endpoints {
         if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        if {[regexp {^spare_\d+_} $name]} continue
         set port [$block findBTerm $name]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
             incr unloaded

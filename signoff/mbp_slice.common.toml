@@ -150,6 +150,10 @@ built = "$build/handoff/mbp_slice_pins.csv"
 committed = "views/mbp_slice_bumps.csv"
 built = "$build/handoff/mbp_slice_bumps.csv"
 
+[[rebuilt]]
+committed = "views/mbp_slice_spares.csv"
+built = "$build/handoff/mbp_slice_spares.csv"
+
 # The project's extra testbench: the bank write cases, counted for coverage and mutants
 [[extra_bench]]
 top = "mbp_cases_tb"
