@@ -108,6 +108,8 @@ $(HASH)/spares: $(RESULTS)/5_place.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/spares.tcl flow/spare_sites.py $(call post_tcl,spares))
 $(RESULTS)/5_1_spares.odb: $(HASH)/spares
 	$(call run_stage,spares,$(RESULTS)/5_place.odb,$@)
+	@mv $@.partial.csv $(RESULTS)/spares.csv
+$(RESULTS)/spares.csv: $(RESULTS)/5_1_spares.odb
 
 $(HASH)/cts: $(RESULTS)/5_1_spares.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl $(call post_tcl,cts))
@@ -184,15 +186,16 @@ check-clocks: $(RESULTS)/9_final.odb
 SPARE_PLAN = $(RESULTS)/spares.csv
 spares_check = FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/final.def CHECK_PLAN=$(SPARE_PLAN) CHECK_EDIT=$(1) \
     $(VIEWER_RUN) checks/spares.tcl > $(LOGS)/check_spares$(2).log 2>&1
-check-spares: $(RESULTS)/9_final.odb
+check-spares: $(RESULTS)/9_final.odb $(SPARE_PLAN)
 	@mkdir -p $(LOGS)
 	@$(call spares_check,,); status=$$?; grep -E '^(PASS|FAIL|Spares|  )' $(LOGS)/check_spares.log; \
 	    if [ $$status -ne 0 ]; then echo "check-spares: failed, log in $(LOGS)/check_spares.log"; exit 1; fi
 
-# Bad inputs, each of which must fail at the spare or flip-flop that was changed
-check-spares-rejects: $(RESULTS)/9_final.odb
+# Bad inputs, each of which must fail at the spare or flip-flop that was changed: a spare
+# removed, a spare output on a core net, a spare clock behind a gate, a flip-flop moved away
+check-spares-rejects: $(RESULTS)/9_final.odb $(SPARE_PLAN)
 	@mkdir -p $(LOGS)
-	@for case in spare_removed:spares_present spare_output_connected:spare_outputs flop_out_of_reach:spare_reach; do \
+	@for case in spare_removed:spares_present spare_output_connected:spare_outputs spare_clock_gated:spare_inputs flop_out_of_reach:spare_reach; do \
 	    name=$${case%%:*}; item=$${case##*:}; \
 	    if $(call spares_check,tests/faults/$$name.tcl,_$$name); then \
 	        echo "check-spares-rejects: the check passed the $$name case"; exit 1; fi; \
@@ -201,7 +204,7 @@ check-spares-rejects: $(RESULTS)/9_final.odb
 	    test -n "$$changed" && grep -F "FAIL $$item: $$changed" $(LOGS)/check_spares_$$name.log > /dev/null || \
 	        { echo "check-spares-rejects: the $$name case failed, but not at $$item; log in $(LOGS)/check_spares_$$name.log"; exit 1; }; \
 	done
-	@echo "check-spares-rejects: the check rejected all three bad inputs"
+	@echo "check-spares-rejects: the check rejected all four bad inputs"
 
 # What-if estimates of the three likely metal-only changes: the nearest free spare of each
 # joined pin and the slow corner's setup slack with the spare in the path
@@ -320,7 +323,7 @@ handoff: $(RESULTS)/final.gds $(SIGNOFF_RC)/SS.spef
 	   echo "note: each Liberty model is written in a session of its own corner, in the func mode from $(SDC_FUNC) without its set_driving_cell lines."; \
 	   echo "note: each model's setup, hold and clock-to-output tables are measured again on the block's timer with sign-off's extraction, at every point of each table, with no input delay and no clock uncertainty (flow/model_constraints.tcl)."; \
 	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \
-	   echo "note: $(TOP)_spares.csv places every spare cell of the spare stage's plan (instance, cell, lower-left corner, orientation, module)."; \
+	   echo "note: $(TOP)_spares.csv places every spare cell of the spare stage's plan (instance, cell, lower-left corner, orientation, module, and whether it is still free)."; \
 	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the final.def of its build, with the per-instance power of sign-off's power check on the peak workload."; \
 	   echo "files:"; \
 	   cd $(HANDOFF) && find . -type f ! -name 'manifest.txt*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > $(HANDOFF)/manifest.txt.partial

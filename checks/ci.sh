@@ -81,6 +81,8 @@ step flow_rejects_open_supply rejects "is not connected" \
     fault_flow supply_open place POST_PLACE_TCL=tests/faults/supply_open.tcl
 step flow_rejects_unclocked_register rejects "unclocked register" \
     fault_flow register_unclocked place POST_PLACE_TCL=tests/faults/register_unclocked.tcl
+step flow_rejects_spare_taken_unclocked rejects "spare_05_flop_9/CLK" \
+    fault_flow spare_taken_unclocked spares POST_SPARES_TCL=tests/faults/spare_taken_unclocked.tcl
 
 step reset_xcheck make xcheck
 step reset_xcheck_rejects_inverted_sync make xcheck-rejects

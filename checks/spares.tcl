@@ -31,6 +31,23 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# The clock port that a net reaches back through buffers and inverters alone, or "" where
+# another cell, a clock gate say, drives it
+proc free_running_clock {net} {
+    for {set hops 0} {$hops < 40 && $net ne "NULL"} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
 # Plan
 set file [open $::env(CHECK_PLAN)]
 set lines [lrange [split [string trim [read $file]] \n] 1 end]
@@ -41,11 +58,13 @@ foreach {role cell} $spare_cells {
 }
 lappend recipe $spare_tie_low$spare_flavour $spare_tie_high$spare_flavour
 set modules {}
+set module_kinds {}
 set planned {}
 set module_cells {}
 foreach line $lines {
     lassign [split $line ,] module kind x y instance cell
     dict set modules $module [list $x $y]
+    dict set module_kinds $module $kind
     dict set planned $instance [list $module $cell]
     dict lappend module_cells $module $cell
 }
@@ -79,37 +98,49 @@ dict for {instance plan} $planned {
     dict incr counts [[$inst getMaster] getName]
     dict set spares $instance $module
 }
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]] && ![dict exists $planned [$inst getName]]} {
+        lappend faults "[$inst getName] is a spare that the plan does not name"
+    }
+}
 verdict spares_present $faults "[dict size $spares] of [dict size $planned] planned spares, each of its cell and within $spare_radius um of its module centre"
 dict for {cell count} $counts {
     puts [format "  %-24s %4d" $cell $count]
 }
 
-# Inputs on a tie cell of their own module, outputs on nothing
-set tie_cells [list $spare_tie_low$spare_flavour $spare_tie_high$spare_flavour]
+# Inputs on the tie-low cell of their own module, clock pins on the free-running tree of
+# the module's clock, outputs on nothing
 set input_faults {}
 set output_faults {}
 set inputs 0
+set clocked 0
 dict for {instance module} $spares {
     set inst [$block findInst $instance]
-    set is_tie [expr {[[$inst getMaster] getName] in $tie_cells}]
+    set kind [dict get $module_kinds $module]
+    set clock [expr {[dict exists $spare_clocks $kind] ? [dict get $spare_clocks $kind] : $spare_default_clock}]
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin $instance/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr clocked
+            set reached [expr {$net eq "NULL" ? "" : [free_running_clock $net]}]
+            if {$reached ne $clock} {
+                lappend input_faults "$pin is not on the free-running tree of $clock"
+            }
+        } elseif {[$iterm isInputSignal]} {
             incr inputs
             set driver ""
             if {$net ne "NULL"} {
                 foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                    if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
                 }
             }
-            if {$driver eq "" || [[$driver getMaster] getName] ni $tie_cells || [dict get $spares [$driver getName]] ne $module} {
-                lappend input_faults "$pin is not on a tie cell of $module"
+            if {$driver ne "${module}_tie_low"} {
+                lappend input_faults "$pin is not on ${module}_tie_low"
             }
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-            if {$is_tie} {
+            if {$instance eq "${module}_tie_low"} {
                 foreach other [$net getITerms] {
                     set name [[$other getInst] getName]
                     if {$other ne $iterm && (![dict exists $spares $name] || [dict get $spares $name] ne $module)} {
@@ -117,14 +148,14 @@ dict for {instance module} $spares {
                     }
                 }
                 if {[llength [$net getBTerms]]} { lappend output_faults "$pin drives a port" }
-            } elseif {$loads > 0} {
-                lappend output_faults "$pin drives [$net getName], with $loads loads"
+            } else {
+                lappend output_faults "$pin is on net [$net getName]"
             }
         }
     }
 }
-verdict spare_inputs $input_faults "$inputs inputs, each on a tie cell of its own module"
-verdict spare_outputs $output_faults "no output of a spare drives anything"
+verdict spare_inputs $input_faults "$inputs inputs on the tie-low cell of their own module, $clocked clock pins on the free-running tree of their module's clock"
+verdict spare_outputs $output_faults "no output of a spare is on a net, but the tie-low cells'"
 
 # Every core flip-flop within reach of a module centre
 set faults {}

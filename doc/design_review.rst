@@ -191,6 +191,107 @@ output, and every empty level was an all-zero word. Two broken copies (the bank 
 taken from the registered read test, and the mask's term moved to the next level) failed
 9 of the 10 runs. The copy and its checks are not part of the project.
 
+The spare cell plan of release 1.4 was reviewed once by reading, independently of its
+author, with a few cases run on copies of a built layout. Its rows are E1 to E12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare map is named under the views that sign-off proves rebuilt, but no
+       committed copy exists, so the next whole run fails the ``rebuilt`` check.
+     - blocker
+     - The views are renewed from the release build, the spare map with them.
+     - Sign-off's ``rebuilt`` check in the release run
+   * - E2
+     - The counter change put the spare AND at the counter gate's enable, after the OR with
+       the clear and the reset, so a counter with the new term low would neither clear nor
+       reset.
+     - major
+     - The change joins the strobe's leg of the enable, which ``make spare-paths`` finds by
+       its fan-in (the input free of the clear and the reset).
+     - ``make spare-paths`` names the leg and its slack
+   * - E3
+     - The CONTROL bit change forced ``dl_valid`` low at its register, which drains the
+       delta queue into nothing; the new bit had no reset and no core-side copy of the held
+       bit.
+     - major
+     - The bit stops intake at ``ev_ready``, as ``pause`` does, so no event is lost; it
+       crosses through a held bit and a served bit like the others, and its reset takes a
+       NOR2 and an OAI21 (specification, Likely changes).
+     - ``make spare-paths`` reports every joined pin; the change itself is not simulated,
+       since it is paper until the metal-only stage
+   * - E4
+     - Most core registers sit behind clock gates, so a spare flip-flop with its clock tied
+       low had a free-running leaf of ``clk`` up to 35 um away, and ``spare_40`` was 53 um
+       from any ``pclk`` net.
+     - major
+     - The spare flip-flops hang on the register tree of their module's clock (0.12 mW at
+       the peak).
+     - ``make check-spares`` holds every spare clock pin to the free-running tree of its
+       clock, seen failing on a spare clock moved behind a gate
+   * - E5
+     - The stage-end constraint check passed over every spare by name, so a spare taken by
+       a change with its clock left off would be hidden, and the CI case ran before any
+       spare existed.
+     - major
+     - Only an unused spare, every input but its clock on its tie-low net, is passed over,
+       and the check also runs after the spare stage.
+     - CI step ``flow_rejects_spare_taken_unclocked``: a spare taken without a clock fails
+       the spare stage
+   * - E6
+     - The spare check passed a spare output on a floating net and a spare input on the
+       tie-high cell, and crashed on an input on a tie cell outside the spares.
+     - minor
+     - Any spare output on a net fails, and every input must be on its own module's tie-low
+       cell.
+     - The three cases run once by hand, each failing at its item; the output case is among
+       ``make check-spares-rejects``
+   * - E7
+     - Nothing tied the plan to the layout: a failed stage left a new plan beside an old
+       database, and a plan without a module still passed.
+     - minor
+     - The plan is written under a temporary name and moved with the stage's database, and
+       the check fails on a spare that the plan does not name.
+     - A plan without ``spare_01`` run once by hand fails at ``spares_present``
+   * - E8
+     - ``make spare-paths`` printed figures without a bar, gave two flip-flop rows the same
+       spare, and left the new term's own path untimed.
+     - minor
+     - The target fails when a change finds no spare within 24 um or loses its slack, and
+       each spare is taken once. The new term's path stays an estimate (a software-loaded
+       register, one gate long).
+     - ``make spare-paths`` in the release run
+   * - E9
+     - The hand-off map could not tell a used spare from a free one.
+     - minor
+     - The map's last column says whether each spare is still free, from the layout.
+     - ``views/mbp_slice_spares.csv``
+   * - E10
+     - The stage planned the reach with no margin (19.3 of 20 um), so legalization could
+       push the final check over.
+     - remark
+     - The stage plans to 19.5 um.
+     - ``make check-spares`` in the release run
+   * - E11
+     - A metal-only change cannot rewire a do-not-touch spare.
+     - remark
+     - The specification says that the change clears the mark of the spares it takes and of
+       their tie net.
+     - The metal-only stage of the next change
+   * - E12
+     - The check's log and the stage's log had the same name, so the check overwrote the
+       stage's.
+     - remark
+     - The check writes ``check_spares.log``.
+     - ``make check-spares``
+
 Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
 r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
 ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as

@@ -51,7 +51,8 @@ equal to the ones it has just built.
      - Every bump with its rail and centre, and the M9 straps under its pad
    * - Spare map
      - ``mbp_slice_spares.csv``
-     - Instance, cell, lower-left corner in um, orientation and module of every spare cell
+     - Instance, cell, lower-left corner in um, orientation, module and whether it is
+       still free, for every spare cell
    * - Drop maps
      - ``ir/``
      - VDD and VSS at 1.0 and 1.25 times the peak power, as pictures and as the

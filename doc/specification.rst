@@ -599,18 +599,25 @@ Every cell is LVT, the flavour of the core's flip-flops. A spare joins a path th
 closed without it, so it should be as fast as the cells around it, and the leakage of 546
 small cells is negligible beside the block's. No spare is SLVT.
 
-Every input of a module, the flip-flops' clock pins included, is tied to the module's
+Every input of a module but the flip-flops' clock pins is tied to the module's
 ``TIELOx1`` and never to a rail, so that a metal edit frees an input by cutting its branch of
 the tie net. No output drives anything. The stage marks every spare and every tie net
 do-not-touch and holds the spares in place, so that no later repair, resize or buffer
 removal touches them, and ``make check-spares`` proves on the final layout that they are
-all still there.
+all still there. A metal-only change must clear the do-not-touch mark of the spares it
+takes and of their tie net first, since the database refuses to rewire such a cell. The
+constraint check at the end of a stage passes over the tied inputs of an unused spare
+flip-flop, which are no endpoints, and reports a spare as any other register once a change
+has taken it.
 
-The spare flip-flops are free. On the register tree they would add 84 sinks that do nothing
-and switch on every edge, about 0.2 mW at the peak (0.49 fF and about 1 fJ of internal
-energy a cycle each at 1.25 GHz, before the tree's own share). A change that takes a spare
-flip-flop joins its clock pin to the nearest leaf net of the tree, which lies within reach
-of every module, and adds one sink's load to that leaf. The spare flip-flops join no scan
+The spare flip-flops hang on the register tree, on ``pclk`` in the APB and reset modules
+and on ``clk`` elsewhere, and the tree builder balances them with the other registers. Most
+of the core's registers sit behind clock gates, so a free-running leaf of ``clk`` can lie
+35 um from a module, and a new register joined to it by metal would arrive late and skew
+that leaf. On the tree the 84 flip-flops draw 0.12 mW at the peak in sign-off's power
+check, against 0.2 uW with their clocks tied low, and their share of the leaf wires comes
+on top. The other spares draw 0.4 uW in all. Their data inputs stay tied, so the
+flip-flops never change state. The spare flip-flops join no scan
 chain, since that would drive their outputs and cost a chain edit to free them. A
 flip-flop added by a metal change is therefore outside scan unless the change also
 threads it into the chain of its neighbour.
@@ -637,7 +644,8 @@ The stage places modules in three steps:
    cells' area in 3 um bins, the modules of step 1 held in place, so that dense logic gets
    more modules.
 3. By reach: a module at the unreached flip-flops nearest the farthest one, until every
-   core flip-flop is within 20 um.
+   core flip-flop is within 19.5 um, half a micron short of the rule, since later
+   legalization still moves cells.
 
 A centre stays 1 um clear of the banks' halos, which hold no rows. The cells of a module
 are set in two rows about its centre and legalized with the rest. On the layout of
@@ -649,45 +657,87 @@ fixed from the synthesized netlist.
 The stage writes its plan (module, kind, centre, instance, cell) beside its database. The
 hand-off's spare map (``mbp_slice_spares.csv``) gives each spare's instance, cell, place
 and orientation in the final layout, and ``make check-spares`` holds the layout to the
-plan: every planned spare present, of its cell and within its module, every input on a
-tie cell of its own module, no output connected, and every core flip-flop within reach.
+plan: every planned spare present, of its cell and within its module, and no spare that the
+plan does not name, every input on the tie-low cell of its own module, every spare clock
+pin on the free-running tree of its module's clock, no output on a net, and every core
+flip-flop within reach. The map's last column says whether each spare is still free.
 
 Likely changes
 ~~~~~~~~~~~~~~
 
 Three kinds of change are the most likely for this block. ``make spare-paths`` finds the
-nearest free spare of each and puts it into the path in an estimate on placement wires,
-and the slack is the flow's extraction at SS, now and with the spare in the path.
+nearest free spare for each pin that a change joins and, for a gate, puts it into the path
+in an estimate on placement wires. The slack is the flow's extraction at SS, now and with
+the spare in the path, and the target fails if a change finds no spare within 24 um or
+loses its slack.
 
-.. list-table::
+A new CONTROL bit that stops intake, as ``pause`` does, crosses like the two bits there
+are. A spare flip-flop of an APB module holds it on ``pclk`` beside ``held_data``, and two
+spare flip-flops of a ``u_regs`` module take it on ``clk`` as ``serve_data`` and CONTROL do.
+Each loads through its scan mux, with its own ``QN`` fed back through a spare inverter, and
+the CONTROL bit's reset takes a NOR2 and an OAI21 of the same module on its ``SE`` and
+``SI``. An AO22 of an ingress module ANDs the bit into the next value of ``ev_ready``, so
+that no event is accepted while it is set and none is lost. The crossing of the new held
+bit has to join the register crossing's entries of the sign-off configuration.
+
+A changed condition of a counter's increment joins the strobe's leg of the counter's clock
+gate enable, ahead of the OR with the clear and the reset, so that the counter still clears
+and resets. The flow's netlist merges the two in one NAND2, and the script finds the leg
+by its fan-in.
+
+A changed decode term of the APB side joins the error response, ``pslverr``, on ``pclk``.
+
+.. list-table:: ``make spare-paths`` on the layout of run r18
    :header-rows: 1
 
    * - Change
-     - Spares taken
-     - Joins
+     - Joined pin
+     - Spare
      - Distance
-     - Setup slack at SS
-   * - A new CONTROL bit that holds ``dl_valid`` low
-     - A flip-flop and an inverter of the APB module (the held bit on ``pclk``), a
-       flip-flop and an inverter of a ``u_regs`` module (the CONTROL bit), and an AO22 of
-       an egress module as the AND
-     - ``u_reg_cdc.held_data[1]``, ``u_regs.control_clear``, ``u_egress.dl_valid``
-     - 10.2, 9.5 and 11.4 um
-     - 172.2 ps now, 139.6 ps with the AO22 at ``dl_valid``
-   * - A changed condition of a counter's increment (the drop counter)
-     - An AO22 or AOI22 of the ``u_regs`` module, into the enable of the counter's clock
-       gate
-     - ``u_regs.g_counter[2].u_gate``
-     - 2.5 um
-     - 350.0 ps now, 320.3 ps with the spare
-   * - A changed decode term of the APB side (``pslverr``)
-     - An AO22 or NAND2 of the APB module
-     - ``u_reg_cdc.pslverr``
-     - 12.5 um
-     - 5,017.8 ps now, 4,963.7 ps with the spare (``pclk``)
+     - Slack now
+     - With the spare
+   * - CONTROL bit
+     - ``u_reg_cdc.held_data[1]``, D
+     - flip-flop
+     - 10.2 um
+     - 5,195.1 ps
+     - new register
+   * - CONTROL bit
+     - ``u_reg_cdc.serve_data[1]``, D
+     - flip-flop
+     - 8.8 um
+     - 491.9 ps
+     - new register
+   * - CONTROL bit
+     - ``u_regs.control_clear``, D
+     - flip-flop
+     - 8.9 um
+     - 410.7 ps
+     - new register
+   * - CONTROL bit
+     - ``u_ingress.ev_ready``, D
+     - AO22
+     - 12.3 um
+     - 262.3 ps
+     - 231.1 ps
+   * - Counter increment
+     - Strobe leg of the drop counter's gate enable
+     - AO22
+     - 9.6 um
+     - 362.4 ps
+     - 348.1 ps
+   * - APB decode
+     - ``u_reg_cdc.pslverr``, D
+     - AO22
+     - 10.4 um
+     - 5,122.0 ps
+     - 5,069.6 ps
 
-This is a plan on paper. The metal-only stage that makes such a change, and the sign-off
-check that holds the base layers frozen, come with the change itself.
+For a flip-flop the slack is that of the register beside which the new one stands, whose
+path it repeats. The new term's own path into the AO22 comes from a register that software
+loads and is one gate long, so the estimate ties it high. This is a plan on paper. The
+metal-only stage that makes such a change, and the sign-off check that holds the base
+layers frozen, come with the change itself.
 
 RTL freeze
 ----------

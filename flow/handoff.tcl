@@ -232,21 +232,30 @@ foreach site [read_bump_map $results/bumps.csv] {
 close $file
 puts "Handoff: $rows bump and strap pairs in $out/${top}_bumps.csv"
 
-# Spare map: every spare of the spare stage's plan where the final layout has it
+# Spare map: every spare of the spare stage's plan where the final layout has it, and
+# whether it is still free (no output on a net, every input but the clock on its tie-low)
 set file [open $results/spares.csv]
 set planned [lrange [split [string trim [read $file]] \n] 1 end]
 close $file
 set file [open $out/${top}_spares.csv w]
 puts $file "# $header"
-puts $file "instance,cell,x_um,y_um,orient,module"
+puts $file "instance,cell,x_um,y_um,orient,module,free"
 foreach line $planned {
     lassign [split $line ,] module kind centre_x centre_y name cell
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "Handoff: spare $name of the plan is not in the layout"
     }
+    set free yes
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && $name ne "${module}_tie_low"} { set free no }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && ($net eq "NULL" || [$net getName] ne "${module}_low")} {
+            set free no
+        }
+    }
     lassign [$inst getLocation] x y
-    puts $file [join [list $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $module] ,]
+    puts $file [join [list $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $module $free] ,]
 }
 close $file
 puts "Handoff: [llength $planned] spares in $out/${top}_spares.csv"

@@ -84,6 +84,8 @@ set place_seed 1
 # of each kind. Modules are spread by cell area, with modules of their own along the port
 # registers and in the APB and reset logic, until every core flip-flop lies within
 # spare_reach (Manhattan) of a module centre, and each spare within spare_radius of it.
+# The stage plans half a micron short of the reach, since legalization moves cells later.
+# The spare flip-flops hang on the register tree of their module's clock.
 set spare_flavour _ASAP7_75t_L
 set spare_cells {
     inv INVx2 inv INVx2 nand NAND2x1 nor NOR2x1 aoi AOI22x1 oai OAI21x1 xor XOR2x1 ao AO22x1 buf BUFx4
@@ -93,6 +95,7 @@ set spare_tie_low TIELOx1
 set spare_tie_high TIEHIx1
 set spare_modules 40
 set spare_reach 20.0
+set spare_plan_margin 0.5
 set spare_radius 4.0
 set spare_margin 1.0
 set flop_masters {SDF* DFF*}
@@ -101,6 +104,8 @@ set spare_anchors {
     egress above {u_egress.output_word*}
     apb centre {u_regs.* u_reg_cdc.* u_core_reset.* u_apb_reset.*}
 }
+set spare_clocks {apb pclk}
+set spare_default_clock clk
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $::env(FLOW_REPORTS)
-set results [file dirname $::env(FLOW_OUT)]
 set dbu [$block getDbUnitsPerMicron]
 set flow_dir [file dirname [file normalize [info script]]]
 
@@ -55,7 +54,7 @@ foreach {group side patterns} $spare_anchors {
 }
 set job [open $reports/spare_sites.json w]
 set core_box [join [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] ", "]
-puts $job "\{\"core\": \[$core_box\], \"reach\": $spare_reach, \"modules\": $spare_modules, \"margin\": $spare_margin,"
+puts $job "\{\"core\": \[$core_box\], \"reach\": [expr {$spare_reach - $spare_plan_margin}], \"modules\": $spare_modules, \"margin\": $spare_margin,"
 puts $job "\"keepouts\": \[[join $keepouts ", "]\],"
 puts $job "\"anchors\": \[[join $anchors ", "]\],"
 puts $job "\"flops\": \[[join $flops ", "]\],"
@@ -65,7 +64,8 @@ puts [exec python3 $flow_dir/spare_sites.py $reports/spare_sites.json $reports/s
 
 # Modules
 # Each module's cells go in two rows about its centre, and the legalizer then finds them room.
-# Every input is tied low through the module's own tie cell, so that a metal edit can free it.
+# Every input is tied low through the module's own tie cell, so that a metal edit can free
+# it, but the flip-flops' clock pins, which join the root net of the module's clock.
 set rows {}
 foreach row [$block getRows] {
     lappend rows [list [[$row getBBox] yMin] [$row getOrient]]
@@ -87,7 +87,8 @@ proc row_at {y} {
     return $best
 }
 
-set plan [open $results/spares.csv w]
+# The plan goes beside the database under a temporary name, and make moves both together.
+set plan [open $::env(FLOW_OUT).csv w]
 puts $plan "module,kind,centre_x,centre_y,instance,cell"
 set spares {}
 set file [open $reports/spare_sites.txt]
@@ -102,6 +103,8 @@ foreach line [split [string trim [read $file]] \n] {
     lappend members ${module}_tie_low $spare_tie_low$spare_flavour ${module}_tie_high $spare_tie_high$spare_flavour
 
     set low [odb::dbNet_create $block ${module}_low]
+    set clock [expr {[dict exists $spare_clocks $kind] ? [dict get $spare_clocks $kind] : $spare_default_clock}]
+    set clock_net [[$block findBTerm $clock] getNet]
     set width 0
     foreach {name cell} $members {
         incr width [[find_master $cell] getWidth]
@@ -115,7 +118,11 @@ foreach line [split [string trim [read $file]] \n] {
         set master [find_master $cell]
         set inst [odb::dbInst_create $block $master $name]
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { $iterm connect $low }
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                $iterm connect $clock_net
+            } elseif {[$iterm isInputSignal]} {
+                $iterm connect $low
+            }
         }
         if {$cell eq "$spare_tie_low$spare_flavour"} { [$inst findITerm L] connect $low }
         if {!$upper && 2 * $placed >= $width} {

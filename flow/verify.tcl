@@ -78,7 +78,19 @@ if {$stage ne "floorplan"} {
 # clock, no loop. Once the port delays name a reference pin, after the clock tree, the
 # router also lists inputs that drive nothing (reserved bits) as endpoints; no path ends
 # there, so these are left out.
-if {$stage in {place final}} {
+# A spare is unused while every input but its clock is on its module's tie-low net.
+proc unused_spare {pin} {
+    if {![regexp {^(spare_\d+)_[a-z]+_\d+/} $pin -> module]} { return 0 }
+    set inst [$::block findInst [lindex [split $pin /] 0]]
+    if {$inst eq "NULL"} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "${module}_low"} { return 0 }
+    }
+    return 1
+}
+if {$stage in {place spares final}} {
     lappend checked constraints
     set report [file join $::env(FLOW_REPORTS) ${stage}_constraints.rpt]
     check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks > $report
@@ -87,14 +99,13 @@ if {$stage in {place final}} {
     set text [string trim [read $file]]
     close $file
 
-    # Spare flip-flops have every pin tied low, their clock too, so they are unclocked by
-    # design and their inputs are no endpoints.
+    # The inputs of an unused spare flip-flop are tied low, so they are no endpoints.
     set kept {}
     set header ""
     set items {}
     foreach line [concat [split $text \n] {{}}] {
         if {[regexp {^\s+\S} $line]} {
-            if {![regexp {^\s+spare_\d+_} $line]} { lappend items $line }
+            if {![unused_spare [string trim $line]]} { lappend items $line }
             continue
         }
         if {$header ne "" && [llength $items]} { lappend kept [regsub {\d+} $header [llength $items]] {*}$items }
@@ -114,7 +125,7 @@ if {$stage in {place final}} {
     set unloaded 0
     foreach line $endpoints {
         if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
-        if {[regexp {^spare_\d+_} $name]} continue
+        if {[unused_spare $name]} continue
         set port [$block findBTerm $name]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
             incr unloaded
