@@ -142,7 +142,9 @@ if {$stage in {place spares final}} {
     close $file
     set text [string trim $text]
     if {$text ne ""} {
-        lappend faults "the constraints leave faults, see $report: [lindex [split $text \n] 0]"
+        lassign [split $text \n] first second
+        if {[regexp {^\s+(\S+)} $second -> item]} { append first " ($item first)" }
+        lappend faults "the constraints leave faults, see $report: $first"
     }
 }
 
