@@ -116,7 +116,7 @@ foreach cell [array names clock_cell] {
     set unit($cell) clock
 }
 foreach inst [$block getInsts] {
-    if {[regexp {^(hold|input|output)[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(hold|input|output)[0-9]+$} [$inst getName]] || [regexp {^spare_\d+_} [$inst getName]]} {
         unset -nocomplain unit($inst)
     }
 }
@@ -158,6 +158,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare modules, a cross at each tie-low cell
+set spares 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_tie_low$} [$inst getName]]} {
+        incr spares
+        set box [$inst getBBox]
+        add_label -position [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
+            -anchor center -color white -size $text_size "+"
+    }
+}
+
 # Legend, right of the die
 # Pin markers take the colour that the viewer gives M5.
 set entries [list "banks 0-[expr {$banks - 1}]" white]
@@ -165,6 +176,7 @@ foreach {name group colour} $legend {
     lappend entries "\u25a0 $name" $colour
 }
 lappend entries "\u25a1 hold, ports" gray "\u25bc pins" "#cb1e58"
+if {$spares} { lappend entries "+ spares" white }
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($micron)}]
 set die_height [expr {[$die yMax] / double($micron)}]
