@@ -107,5 +107,77 @@ puts "Clock arrivals in ps, mean of early and late:"
 foreach line $table {
     puts "  $line"
 }
+
+# Skew by set of sinks
+# The event register is clocked ahead of the tree on purpose and the banks hang on a branch
+# of their own, so the tree's own skew leaves them and the bank gates out. Sign-off's clock
+# skew counts every register, the event register among them.
+proc register_group {name} {
+    regsub {\$.*$} $name {} name
+    regsub -all {\\?\[\d+\\?\]} $name {} name
+    return $name
+}
+
+proc sink_times {pins corner} {
+    set times {}
+    foreach pin $pins {
+        set time [clock_arrival $pin $corner]
+        if {$time ne ""} { lappend times [list $time [register_group [get_full_name [$pin instance]]]] }
+    }
+    lsort -real -index 0 $times
+}
+
+# Groups at one end of a sorted list, each by its own first sink
+proc end_groups {times count} {
+    set seen {}
+    foreach entry $times {
+        lassign $entry time group
+        if {[dict exists $seen $group]} continue
+        dict set seen $group [format "%s %.1f" $group $time]
+        if {[dict size $seen] == $count} break
+    }
+    join [dict values $seen] ", "
+}
+
+set event_pins [ingress_clock_pins]
+set tree_pins {}
+foreach pin $registers {
+    if {$pin ni $event_pins} { lappend tree_pins $pin }
+}
+set bank_pins [concat {*}[dict values $banks]]
+set gate_pins {}
+dict for {group pins} $banks {
+    foreach gate [bank_gates $pins] {
+        if {[[$gate getMaster] findMTerm GCLK] ne "NULL"} { lappend gate_pins [get_pins [$gate getName]/CLK] }
+    }
+}
+set sink_sets [list \
+    "tree without event register and banks" $tree_pins \
+    "event register" $event_pins \
+    "every register, as sign-off counts" $registers \
+    "every sink, bank gates and banks too" [concat $registers $gate_pins $bank_pins]]
+
+set skew_table [list [format "%-6s %-38s %6s %8s %8s %8s  %s" corner sinks count min max spread "earliest .. latest group"]]
+set missing {}
+set tree_ends {}
+foreach {label pins} $sink_sets {
+    set times [sink_times $pins $corner]
+    if {[llength $times] != [llength $pins]} { lappend missing "[expr {[llength $pins] - [llength $times]}] of $label" }
+    if {![llength $times]} continue
+    set early [lindex $times 0]
+    set late [lindex $times end]
+    lappend skew_table [format "%-6s %-38s %6d %8.1f %8.1f %8.1f  %s .. %s" $corner $label [llength $times] \
+        [lindex $early 0] [lindex $late 0] [expr {[lindex $late 0] - [lindex $early 0]}] [lindex $early 1] [lindex $late 1]]
+    if {$label eq [lindex $sink_sets 0]} {
+        set tree_ends [list [format "%-6s tree, earliest: %s" $corner [end_groups $times 3]] \
+            [format "%-6s tree, latest: %s" $corner [end_groups [lreverse $times] 3]]]
+    }
+}
+judge clock_skew/$corner [expr {![llength $missing] && [llength $tree_pins] && [llength $event_pins]}] \
+    [expr {[llength $missing] ? "no clock arrival at [join $missing {, }]" : "[llength $tree_pins] tree, [llength $event_pins] event register, [llength $gate_pins] bank gate and [llength $bank_pins] bank clock pins timed"}]
+puts "Clock arrivals by set of sinks and their skew in ps, mean of early and late:"
+foreach line [concat $skew_table $tree_ends] {
+    puts "  $line"
+}
 puts "clock tree check: $failed failed"
 exit [expr {$failed ? 1 : 0}]
