@@ -138,6 +138,19 @@ proc ingress_advance {corner} {
     expr {[register_latency $corner] - [mean [lmap pin [ingress_clock_pins] { clock_arrival $pin $corner }]]}
 }
 
+# A gate moved onto a net of the tree stands beside that net's driver, so that its long wire
+# down to the event register hangs on its own output. Left beside the register, that wire
+# loaded the tree's top net, which slowed the result, rank and row branches by 4 to 5 ps and
+# the rest of the tree by 2 ps or less.
+proc place_at_driver {gate net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            $gate setLocation {*}[[$pin getInst] getLocation]
+            $gate setPlacementStatus PLACED
+        }
+    }
+}
+
 proc tune_ingress_clock {stage estimate move} {
     set corner [lindex $::corners 0]
     set block [ord::get_db_block]
@@ -154,19 +167,20 @@ proc tune_ingress_clock {stage estimate move} {
     }
     if {$buffer eq ""} { error "$stage: the event register gate drives no buffer" }
 
-    # Nets from the register tree's buffer nearest the gate up to the root, or the gate's
-    # own net alone. The nearest buffer, not the gate's own driver, so that a gate moved up
-    # at one stage can come down again at the next.
+    # Nets from the register tree's buffer nearest the gate's first buffer up to the root, or
+    # the gate's own net alone. The nearest buffer, not the gate's own driver, so that a gate
+    # moved up at one stage can come down again at the next. The first buffer stays beside the
+    # event register wherever the gate stands.
     set clock [$gate findITerm CLK]
     set before [list [$clock getNet] [[$gate getMaster] getName] [[$buffer getMaster] getName]]
     set net [$clock getNet]
     if {$move} {
-        lassign [$gate getLocation] gate_x gate_y
+        lassign [$buffer getLocation] home_x home_y
         set nearest ""
         foreach inst [$block getInsts] {
             if {![string match clkbuf_*_clk [$inst getName]]} continue
             lassign [$inst getLocation] x y
-            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            set distance [expr {abs($x - $home_x) + abs($y - $home_y)}]
             if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $inst $distance] }
         }
         if {$nearest ne ""} { set net [[[lindex $nearest 0] findITerm Y] getNet] }
@@ -190,6 +204,7 @@ proc tune_ingress_clock {stage estimate move} {
     foreach net $nets {
         $clock disconnect
         $clock connect $net
+        if {$move} { place_at_driver $gate $net }
         foreach master $::ingress_gate_sizes {
             $gate swapMaster [[ord::get_db] findMaster $master]
             foreach size $::cts_buffers {
@@ -205,6 +220,7 @@ proc tune_ingress_clock {stage estimate move} {
     lassign $best net master size time
     $clock disconnect
     $clock connect $net
+    if {$move} { place_at_driver $gate $net }
     $gate swapMaster [[ord::get_db] findMaster $master]
     $buffer swapMaster [[ord::get_db] findMaster $size]
     uplevel #0 $estimate

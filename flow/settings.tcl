@@ -110,7 +110,9 @@ set spare_default_clock clk
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_max_skew 30
+# The tree builder keeps any tree whose skew is under this limit. At 30 ps it kept a tree of
+# 21.7 ps; at 20 ps or less it builds one of 11.1 ps, with fewer buffers.
+set cts_max_skew 15
 set bank_clock_advance 70
 set bank_clock_window {60 80}
 set bank_clock_tolerance 4
