@@ -687,7 +687,7 @@ by its fan-in.
 
 A changed decode term of the APB side joins the error response, ``pslverr``, on ``pclk``.
 
-.. list-table:: ``make spare-paths`` on the layout of run r18
+.. list-table:: ``make spare-paths`` on the layout of release 1.4
    :header-rows: 1
 
    * - Change
@@ -700,38 +700,38 @@ A changed decode term of the APB side joins the error response, ``pslverr``, on 
      - ``u_reg_cdc.held_data[1]``, D
      - flip-flop
      - 10.2 um
-     - 5,195.1 ps
+     - 5,195.3 ps
      - new register
    * - CONTROL bit
      - ``u_reg_cdc.serve_data[1]``, D
      - flip-flop
      - 8.8 um
-     - 491.9 ps
+     - 493.9 ps
      - new register
    * - CONTROL bit
      - ``u_regs.control_clear``, D
      - flip-flop
-     - 8.9 um
-     - 410.7 ps
+     - 10.2 um
+     - 405.2 ps
      - new register
    * - CONTROL bit
      - ``u_ingress.ev_ready``, D
      - AO22
      - 12.3 um
-     - 262.3 ps
-     - 231.1 ps
+     - 230.8 ps
+     - 207.2 ps
    * - Counter increment
      - Strobe leg of the drop counter's gate enable
      - AO22
      - 9.6 um
-     - 362.4 ps
-     - 348.1 ps
+     - 360.3 ps
+     - 346.0 ps
    * - APB decode
      - ``u_reg_cdc.pslverr``, D
      - AO22
      - 10.4 um
-     - 5,122.0 ps
-     - 5,069.6 ps
+     - 5,121.1 ps
+     - 5,068.3 ps
 
 For a flip-flop the slack is that of the register beside which the new one stands, whose
 path it repeats. The new term's own path into the AO22 comes from a register that software
