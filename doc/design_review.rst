@@ -161,7 +161,7 @@ Its rows are P1 to P6.
        held levels sit at the front of the row.
      - remark
      - The term is dropped.
-     - Shadow checks of the reading (below)
+     - Shadow checks of the reading (below), now the extra testbench's bank checks
    * - P5
      - The bank wrappers' assertions, and one each in the egress and ingress, fire in the
        first 2 ns of a run from a random two-state start, before the synchronized reset
@@ -189,7 +189,13 @@ random starts): no bank left unclocked on a write edge would have changed, every
 that an event used was clocked, stale read data replaced by random words never reached an
 output, and every empty level was an all-zero word. Two broken copies (the bank enable
 taken from the registered read test, and the mask's term moved to the next level) failed
-9 of the 10 runs. The copy and its checks are not part of the project.
+9 of the 10 runs. The copy and its checks were not part of the project. Since release 1.4
+the extra testbench checks every bank's clock pulses at the macro pins against the
+specification's write set (``tests/mbp_bank_watch.sv``): a bank clocked on every read
+that an event uses, every changed word written, a fresh row written whole, and no bank
+clocked outside the event's reads and write set. Both broken copies fail it at their first
+wrong access (a bank not written whose level changes, a bank not clocked for a read), and
+it catches the mutants of the fresh-row test that had survived draws 2 and 3.
 
 The spare cell plan of release 1.4 was reviewed once by reading, independently of its
 author, with a few cases run on copies of a built layout. Its rows are E1 to E12.

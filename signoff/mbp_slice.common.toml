@@ -154,9 +154,10 @@ built = "$build/handoff/mbp_slice_bumps.csv"
 committed = "views/mbp_slice_spares.csv"
 built = "$build/handoff/mbp_slice_spares.csv"
 
-# The project's extra testbench: the bank write cases, counted for coverage and mutants
+# The project's extra testbench: the bank write cases, with every bank's reads and writes
+# checked at the macro pins, counted for coverage and mutants
 [[extra_bench]]
 top = "mbp_cases_tb"
-files = ["tb/mbp_model.sv", "tb/mbp_source.sv", "tests/mbp_cases_tb.sv"]
+files = ["tb/mbp_model.sv", "tb/mbp_source.sv", "tests/mbp_bank_watch.sv", "tests/mbp_cases_tb.sv"]
 plusargs = ["+test=cases +seed=1", "+test=cases +seed=2", "+test=cases +seed=3"]
 timescale = "1ns/1ps"

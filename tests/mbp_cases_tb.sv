@@ -1,4 +1,4 @@
-// Extra testbench of mbp_slice for the bank writes, and the idle stretch for power
+// Extra testbench of mbp_slice for the bank reads and writes, and the idle stretch for power
 module mbp_cases_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -112,6 +112,34 @@ module mbp_cases_tb;
   int resets_done = 0;
   bit [159:0] got_log[$];
 
+  // Bank accesses owed by each event in flight, by its accept edge
+  typedef struct {
+    int row;
+    bit fresh;
+    bit reads;
+    bit [DEPTH-1:0] write_set;
+    bit [DEPTH-1:0][63:0] old_words;
+    bit [DEPTH-1:0][63:0] new_words;
+  } bank_access_t;
+
+  bank_access_t bank_accesses[longint];
+  bit row_issued[256] = '{default: 1'b0};
+  int issued_row[2] = '{0, 0};
+  bit issued_valid[2] = '{1'b0, 1'b0};
+  longint bank_reads = 0;
+  longint bank_writes = 0;
+  longint fresh_writes = 0;
+  longint same_words_written = 0;
+
+  // Bank watchers
+  bind fakeram_256x64 mbp_bank_watch u_watch (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in)
+  );
+
   function automatic void fail(string message);
     errors++;
     if (errors > 20) begin
@@ -163,6 +191,8 @@ module mbp_cases_tb;
     bit resetting;
     bit quiet;
     int row;
+    int held_before;
+    bit [DEPTH-1:0][63:0] words_before;
     longint latency;
     expected_t head;
     string message;
@@ -237,9 +267,12 @@ module mbp_cases_tb;
           if (model.outstanding() > 10) begin
             fail($sformatf("event accepted with %0d deltas waiting", model.outstanding()));
           end
-          void'(model.apply(ev_data, clk_edge));
-          accepted_total++;
           row = {ev_data[9:3], ev_data[2]};
+          held_before = model.held(row);
+          words_before = bank_row(row);
+          void'(model.apply(ev_data, clk_edge));
+          plan_banks(row, held_before, words_before);
+          accepted_total++;
           if (!model.sane(row)) begin
             fail($sformatf("model book of row %0d is not sorted", row));
           end
@@ -251,8 +284,12 @@ module mbp_cases_tb;
     end
 
     // Nothing in flight survives the core reset
+    if (low_edges == 1) begin
+      bank_accesses.delete();
+    end
     if (low_edges == 4) begin
       model.core_reset();
+      forget_rows();
       core_live = 1'b1;
     end
 
@@ -302,6 +339,173 @@ module mbp_cases_tb;
       end
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Bank reads and writes, seen at the macros' pins
+
+  function automatic bit [63:0] bank_word(level_t value);
+    return {value.count, value.quantity, value.price};
+  endfunction
+
+  function automatic bit [DEPTH-1:0][63:0] bank_row(int row);
+    bit [DEPTH-1:0][63:0] words;
+    words = '0;
+    for (int level = 0; level < model.held(row); level++) begin
+      words[level] = bank_word(model.book[row][level]);
+    end
+    return words;
+  endfunction
+
+  // Levels that the last applied event may change: the level it matched, or each level that
+  // its insert or delete shifts where that level or the one before it holds a word. Some of
+  // them keep their word (a zero reduce, or the empty level behind a delete), and their banks
+  // may be written all the same.
+  function automatic bit [DEPTH-1:0] write_set(int held_before);
+    bit [DEPTH-1:0] levels;
+    levels = '0;
+    case (model.last_update)
+      UPD_CHANGE: levels[model.last_position] = 1'b1;
+      UPD_INSERT, UPD_DELETE: begin
+        for (int level = model.last_position; level < DEPTH && level <= held_before; level++) begin
+          levels[level] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    return levels;
+  endfunction
+
+  // The banks read at edge 2 for a valid row that is not forwarded, and write at edge 7
+  function automatic void plan_banks(int row, int held_before, bit [DEPTH-1:0][63:0] words_before);
+    bank_access_t access;
+    bit forwarded;
+    forwarded = (issued_valid[0] && issued_row[0] == row) || (issued_valid[1] && issued_row[1] == row);
+    access.row = row;
+    access.fresh = !row_issued[row];
+    access.reads = row_issued[row] && !forwarded;
+    access.write_set = write_set(held_before);
+    access.old_words = words_before;
+    access.new_words = bank_row(row);
+    bank_accesses[clk_edge] = access;
+
+    row_issued[row] = 1'b1;
+    issued_row[1] = issued_row[0];
+    issued_valid[1] = issued_valid[0];
+    issued_row[0] = row;
+    issued_valid[0] = 1'b1;
+  endfunction
+
+  function automatic void forget_rows();
+    foreach (row_issued[row]) begin
+      row_issued[row] = 1'b0;
+    end
+    issued_valid[0] = 1'b0;
+    issued_valid[1] = 1'b0;
+  endfunction
+
+  function automatic void check_enrolment();
+    foreach (mbp_bank_watch_pkg::unplaced[i]) begin
+      fail($sformatf("bank watcher %s has no level of its own", mbp_bank_watch_pkg::unplaced[i]));
+    end
+    for (int level = 0; level < DEPTH; level++) begin
+      if (!mbp_bank_watch_pkg::banks.exists(level)) begin
+        fail($sformatf("no bank watcher for level %0d", level));
+      end
+    end
+  endfunction
+
+  // The first edges of a core reset still carry the reads and writes of the events in flight,
+  // and any pulses of a random start, so they are not checked. From the fifth edge the
+  // synchronized reset holds every bank's gate shut.
+  function automatic void check_banks();
+    mbp_bank_watch_pkg::pulse_t pulse;
+    mbp_bank_watch_pkg::pulse_t seen[DEPTH];
+    bit pulsed[DEPTH];
+    bank_access_t reader;
+    bank_access_t writer;
+    bit reading;
+    bit writing;
+    bit changes;
+    int row;
+
+    foreach (pulsed[level]) begin
+      pulsed[level] = 1'b0;
+    end
+    while (mbp_bank_watch_pkg::pulses.size() > 0) begin
+      pulse = mbp_bank_watch_pkg::pulses.pop_front();
+      if (pulse.level >= 0 && pulse.level < DEPTH) begin
+        pulsed[pulse.level] = 1'b1;
+        seen[pulse.level] = pulse;
+      end
+    end
+    if (!core_live || (low_edges >= 1 && low_edges <= 4)) begin
+      return;
+    end
+
+    reading = bank_accesses.exists(clk_edge - 2);
+    if (reading) begin
+      reader = bank_accesses[clk_edge - 2];
+      reading = reader.reads;
+      if (reading) begin
+        bank_reads++;
+      end
+    end
+    writing = bank_accesses.exists(clk_edge - 7);
+    if (writing) begin
+      writer = bank_accesses[clk_edge - 7];
+      bank_accesses.delete(clk_edge - 7);
+      bank_writes++;
+      if (writer.fresh) begin
+        fresh_writes++;
+      end
+    end
+    if (reading && writing) begin
+      fail($sformatf("read of row %0d and write of row %0d on one edge", reader.row, writer.row));
+      return;
+    end
+
+    for (int level = 0; level < DEPTH; level++) begin
+      pulse = seen[level];
+      if (reading) begin
+        row = reader.row;
+        if (!pulsed[level]) begin
+          fail($sformatf("bank %0d not clocked for the read of row %0d, whose words the event uses", level, row));
+        end else if (!pulse.chip_enable || pulse.write_enable || pulse.address !== row[7:0]) begin
+          fail($sformatf("bank %0d clocked for the read of row %0d with chip enable %b, write enable %b, row %0d",
+                         level, row, pulse.chip_enable, pulse.write_enable, pulse.address));
+        end
+      end else if (writing) begin
+        row = writer.row;
+        changes = writer.new_words[level] != writer.old_words[level];
+        if (!pulsed[level]) begin
+          if (writer.fresh) begin
+            fail($sformatf("bank %0d not written on the first write of row %0d, which must be written whole",
+                           level, row));
+          end else if (changes) begin
+            fail($sformatf("bank %0d not written, though level %0d of row %0d changes from %h to %h", level, level,
+                           row, writer.old_words[level], writer.new_words[level]));
+          end
+        end else if (!writer.fresh && !changes && !writer.write_set[level]) begin
+          fail($sformatf("bank %0d clocked on the write of row %0d (write enable %b), though its word %h stays %s",
+                         level, row, pulse.write_enable, writer.new_words[level], "and the row is not fresh"));
+        end else if (!pulse.chip_enable || !pulse.write_enable || pulse.address !== row[7:0] ||
+                     pulse.data !== writer.new_words[level]) begin
+          fail($sformatf("bank %0d writes %h at row %0d (chip enable %b, write enable %b), expected %h at row %0d",
+                         level, pulse.data, pulse.address, pulse.chip_enable, pulse.write_enable,
+                         writer.new_words[level], row));
+        end else if (!writer.fresh && !changes) begin
+          same_words_written++;
+        end
+      end else if (pulsed[level]) begin
+        fail($sformatf("bank %0d clocked (chip enable %b, write enable %b, row %0d) with no read or write due",
+                       level, pulse.chip_enable, pulse.write_enable, pulse.address));
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_banks();
+  end
 
   // ---------------------------------------------------------------------------
   // Sequencer helpers
@@ -1375,6 +1579,7 @@ module mbp_cases_tb;
     wait_cycles(10);
     @(posedge pclk);
     repeat (6) @(posedge pclk);
+    check_enrolment();
 
     case (test_name)
       "cases": test_cases();
@@ -1385,6 +1590,11 @@ module mbp_cases_tb;
     play();
     $display("events %0d, deltas %0d, core resets %0d, events discarded %0d", accepted_total, transferred_total,
              resets_done, discarded);
+    $display("bank checks: %0d reads, %0d writes (%0d of fresh rows), %0d unchanged words written in a write set",
+             bank_reads, bank_writes, fresh_writes, same_words_written);
+    if (accepted_total > 0 && (bank_reads == 0 || bank_writes == 0 || fresh_writes == 0)) begin
+      fail("the bank checks saw no read, no write or no fresh row");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
