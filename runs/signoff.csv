@@ -3,16 +3,16 @@ mbp_slice,bench_egress_gbps,200
 mbp_slice,bench_latency_cycles,7
 mbp_slice,bench_window_end_ns,5394
 mbp_slice,bench_window_start_ns,1394.8
-mbp_slice,cell_area_um2,4600.31
+mbp_slice,cell_area_um2,4689.6
 mbp_slice,core_area_um2,27209.8
 mbp_slice,die_area_um2,28695.3
 mbp_slice,excepted_endpoints,176
 mbp_slice,exceptions,18
-mbp_slice,hold_slack_ns,0.006217
+mbp_slice,hold_slack_ns,0.00598
 mbp_slice,max_delays_ns,2.8
 mbp_slice,period_ns,0.8
-mbp_slice,power_mw,57.4303
-mbp_slice,setup_slack_ns,0.063481
+mbp_slice,power_mw,58.0239
+mbp_slice,setup_slack_ns,0.065481
 mbp_slice,synth_cells,22550
-mbp_slice,timed_endpoints,32686
-mbp_slice,wire_length_um,299139
+mbp_slice,timed_endpoints,32770
+mbp_slice,wire_length_um,302306
