@@ -30,6 +30,8 @@ def unit_of(name):
 def group_of(name, cell):
     if cell.startswith("fakeram"):
         return "banks", "banks"
+    if name.startswith("spare_"):
+        return "spare cells", "spare cells"
     if name.startswith("bank_clock_") or (cell.startswith("ICG") and ".u_bank." in name):
         return "clock network", "bank clock branch and gates"
     if name.startswith(("clkbuf_", "clkload", "cts_")):
