@@ -16,7 +16,8 @@ done
 lengths=$(sed -n 's/^Scan: chain \([0-9][0-9]*\), \([0-9][0-9]*\) flops.*/+chain\1_length=\2/p' "$SCAN_FLUSH_REPORT")
 chains=$(echo "$lengths" | grep -c length)
 [ "$chains" -eq 9 ] || fail "$SCAN_FLUSH_REPORT gives $chains chains, not 9"
-flops=$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$SCAN_FLUSH_NETLIST")
+# Spare flip-flops join no chain
+flops=$(grep -E '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$SCAN_FLUSH_NETLIST" | grep -cvE '^ *[A-Za-z0-9_]+ spare_[0-9]+_')
 echo "scan flush: $flops scan flops in $SCAN_FLUSH_NETLIST, chains" $(echo "$lengths" | sed 's/.*=//')
 
 start=$(date +%s)
