@@ -221,6 +221,17 @@ the standard cell area without fill, taps and banks.
      - 4,600.3
      - 465
      - ``r17_release_1_3.rst``
+   * - r18
+     - clean checkout of 497470c (release 1.4): spare cells, constraints read again after routing, tighter tree
+     - whole sign-off
+     - +65.5
+     - 0
+     - +6.0
+     - 1 track
+     - 0 (deck: 204)
+     - 4,689.6
+     - 509
+     - ``r18_release_1_4.rst``
 
 Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of

@@ -10,10 +10,12 @@ flat ASAP7 block, with APB registers on a 100 MHz clock of their own.
 
 <img src="doc/layout.png" alt="Placed cells of mbp_slice by unit, with the banks numbered by level" width="560">
 
-Placed cells by unit and the 14 banks numbered by level, from the layout of release 1.3,
-commit 8babea0 (`make picture`, the same layout as at commit f5975fb).
+Placed cells by unit, the 14 banks numbered by level and the 42 spare modules as crosses,
+from the layout of release 1.4, commit 497470c (`make picture`).
 
-The block is **not signed off**. Release 1.3 is commit 8babea0: the RTL changed after
+The block is **not signed off**. Release 1.4 (commit 497470c, run r18, under
+[Releases](#releases)) adds spare cells for metal-only fixes on release 1.3's design and
+ends in the same SIGNOFF OPEN. Release 1.3 is commit 8babea0: the RTL changed after
 its freeze, for power, because release 1.2's sign-off power report put 49.3 of its
 63.1 mW in the banks, every bank clocked on every edge and written on every event. Each
 bank now has a clock gate of its own and is clocked only when it reads or writes, an
@@ -119,7 +121,8 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   written whole after a core reset (review row P2), and in mutant draw 3 a bit of level
   10's new quantity; the locked bench passes both. Three mutants of the fresh-row and
   mask terms that only add writes of a word the bank already holds (a forwarded row
-  taken as fresh, a level taken as held) survive both benches, since no output can show
+  taken as fresh, a level taken as held) survived both benches in release 1.3; since
+  release 1.4 the extra testbench's bank checks catch them (draws 2 and 3: 30 of 30). No output can show
   them, and the mutant check cannot prove them harmless with the banks cut out.
 - **Weaknesses**: the middle event register, which copies the event register on the same
   edge, took 76 hold buffers when the event register moved ahead of the tree, and the
@@ -141,6 +144,27 @@ manifest naming the commit) and runs the sign-off command and the project's own 
 then `signoff run signoff/mbp_slice.toml --release` runs on that build. Releases 1.0 to
 1.2 hand off one routed database (`9_final.odb`, sha256 2e165c61...); release 1.3 has
 its own.
+
+### Release 1.4
+
+Commit 497470c ([record](runs/r18_release_1_4.rst)), with the scan flush count mended in
+the commit after it. It adds 42 modules of spare cells (546 cells, every core flip-flop
+within 20 um of a module, worst 19.3 um; specification, Spare cells), a spare map in the
+hand-off (`views/mbp_slice_spares.csv`), `make check-spares` and `make spare-paths`; the
+RTL's assertions wait for the reset (`make check-assertions`); the extra testbench checks
+every bank access at the macro pins, so mutant draws 2 and 3 catch 30 of 30; and the flow
+reads the constraints again once wires exist and builds a tighter register tree
+(15.7 ps on release 1.3's placement against 23.6).
+
+| Run | Verdict |
+|---|---|
+| `make signoff` (r18) | SIGNOFF OPEN: 29 passed; open: drc (the `tool:` row); every own check passed but the scan flush, which counted the spare flip-flops; mended after, and passed on the same build |
+| `--release` | not run on this build |
+
+Figures of release 1.4 against 1.3: setup +65.5 ps (+63.5), hold +6.0 ps at FF (+6.2),
+peak on the window 58.02 mW (57.43, limit 58.43), idle 3.47 mW (3.08), drop 1.55% VSS at
+1.0 times and 1.94% at 1.25 times (1.64%, 2.05%), 26,437 placed cells (25,918), SLVT 8.4%
+(6.4%), port register skew 29.1 ps (26.5), M4.S.2 204 markers (220).
 
 ### Release 1.3
 
