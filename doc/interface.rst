@@ -314,6 +314,45 @@ block sends one delta every cycle, which is 160 bits at 1.25 GHz or 200 Gb/s.
 When ``dl_ready`` is held at 0, ``ev_ready`` falls once the reservations reach
 the queue's size, and no delta is ever lost.
 
+Holding the output
+------------------
+
+HOLD lets the feed publisher stop one slice's deltas while the link behind it
+restarts, and the book stays whole: events are still accepted while the queue
+has room, and every delta of them leaves later, in order, with none lost,
+repeated or reordered.
+
+- HOLD is loaded at the rising edge of ``clk`` at which its write takes effect
+  (see Registers). That edge may still start a delta; no later edge does while
+  hold is 1. The write takes effect at least 35 ns before its transfer ends
+  (three wait states, and the core's edge at most 4.8 ns after the start), so
+  hold has acted by the transfer's end: no delta starts at any ``clk`` edge
+  after the ``pclk`` edge that completes the write, zero edges after it.
+- A delta that is offered when hold is set (``dl_valid`` 1) stays offered with
+  its ``dl_data`` until it is transferred, as the valid and ready rule asks.
+  ``dl_valid`` is then 0 until hold returns to 0. DELTAS counts that transfer,
+  and STALLS counts the cycles in which it waits with ``dl_ready`` 0, as ever.
+- Deltas of events already accepted, and of events accepted while hold is 1,
+  wait in the delta queue. The output register takes none while hold is 1, so
+  the places are the queue's eleven, and ``ev_ready`` is 1 only while two of
+  those eleven are neither filled nor reserved. When hold is set with the
+  queue full (eleven deltas queued or reserved and one offered), the offered
+  delta stays until it is taken, the eleven wait, and ``ev_ready`` stays 0.
+  No delta is dropped for want of room.
+- When hold returns to 0, the first waiting delta enters the output register
+  at the edge after HOLD is loaded with 0, and the rest follow one a cycle
+  while ``dl_ready`` is 1, which is the full rate.
+- pause and hold are independent: pause holds ``ev_ready`` at 0 at the event
+  port, hold stops deltas at the delta port, and either may be set with or
+  without the other.
+- A core reset sets HOLD to 0 and, as always, empties the pipeline and the
+  delta queue; the book is lost with them, as with any core reset. A HOLD
+  write that the APB side refuses during a core reset answers ``pslverr`` 1
+  like any other access that needs the core.
+- HOLD is a register of its own and not a bit of CONTROL, since software may
+  write ones to CONTROL's other bits (they read 0), and a new CONTROL bit
+  would change what such software does.
+
 Events on one book
 ------------------
 
@@ -373,11 +412,17 @@ cycle.
      - STALLS
      - RO
      - ``clk`` cycles with ``dl_valid`` 1 and ``dl_ready`` 0
+   * - 0x034
+     - HOLD
+     - RW
+     - [0] hold: no new delta starts on ``dl_*`` while set (see Holding the
+       output). Other bits read 0. Reset value 0.
 
 The counters are 32 bits wide, wrap at 2^32, and are cleared by the core
 reset. The APB side answers a read of ID, a write to a read-only register and
 any access to an offset not in the map by itself. Every other access (a read
-of CONTROL, STATUS or a counter, or a write of CONTROL) needs the core. The
+of CONTROL, STATUS, HOLD or a counter, or a write of CONTROL or HOLD) needs the
+core. The
 APB side passes it to the core on ``clk`` by a request and acknowledge through
 two-flop synchronizers, or refuses it when it sees the core in reset as the
 transfer starts.
@@ -387,7 +432,7 @@ unless the APB side is not ready at that edge. It then starts at the first
 edge at which it is ready, and each edge of delay adds one wait state (a cycle
 of the access phase with ``pready`` 0) to the figures below. The figures hold
 at the functional clocks (``clk`` 1.25 GHz, ``pclk`` 100 MHz) and do not depend
-on traffic, back-pressure or the CONTROL bits.
+on traffic, back-pressure, the CONTROL bits or HOLD.
 
 .. list-table:: Wait states and response, counted from the start
    :header-rows: 1
@@ -413,11 +458,11 @@ on traffic, back-pressure or the CONTROL bits.
      - 0
      - 1
      - 0
-   * - Read of CONTROL, STATUS or a counter, passed to the core
+   * - Read of CONTROL, STATUS, HOLD or a counter, passed to the core
      - 3
      - 0
      - The register's value
-   * - Write of CONTROL, passed to the core
+   * - Write of CONTROL or HOLD, passed to the core
      - 3
      - 0
      - 0
@@ -438,8 +483,10 @@ on traffic, back-pressure or the CONTROL bits.
 
 A read passed to the core returns the register's value at one rising edge of
 ``clk`` 3.2 to 4.8 ns after the edge that starts the transfer, and a write of
-CONTROL takes effect at such an edge. CONTROL then reads back the two bits
-last written, with the other bits 0, or 0 after a core reset. Relative to
+CONTROL or HOLD takes effect at such an edge. CONTROL then reads back the two
+bits last written, and HOLD the one bit, with the other bits 0, or 0 after a
+core reset. A write of CONTROL leaves HOLD as it is, and one of HOLD leaves
+CONTROL. Relative to
 events and deltas on the same edges the order is free: a counter read in the
 cycle of an event may or may not include it, and a pause written while
 ``ev_ready`` is 1 may or may not stop that event.
@@ -453,10 +500,10 @@ It completes by the fifth rising edge of ``pclk`` after ``rst_n`` rises (the
 sixth when a synchronizer resolves late), or at its usual edge if the core
 answered before the reset. A read then returns a value from before the reset
 or from after it. Register writes are idempotent, so a write that meets a
-core reset may take effect once more but never acts wrongly, and CONTROL then
-reads either the written value or 0.
+core reset may take effect once more but never acts wrongly, and CONTROL or
+HOLD then reads either the written value or 0.
 
-A CONTROL write whose transfer is ended by ``presetn`` takes effect with its
+A CONTROL or HOLD write whose transfer is ended by ``presetn`` takes effect with its
 own data or not at all. If it was waiting for a core reset to end, it takes
 effect when ``rst_n`` rises at least 5 ns before the third rising ``pclk``
 edge after ``presetn`` falls, and has no effect when ``rst_n`` rises after that

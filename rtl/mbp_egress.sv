@@ -2,11 +2,13 @@
 // one cycle later, its second. A push goes straight into the output register
 // when the queue ahead of it is empty and the register is free, and into a
 // queue of eleven entries otherwise. The credits taken at the event port keep
-// the queue from overflowing.
+// the queue from overflowing. While hold is set no delta enters the output
+// register: one that is offered stays offered until taken, and pushes queue.
 module mbp_egress (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         hold,
 
   input  logic         classified,
   input  logic [1:0]   delta_count,
@@ -51,6 +53,7 @@ module mbp_egress (
   logic [3:0]                    fill;
   logic                          queue_empty;
   logic                          output_free;
+  logic                          output_open;
   logic                          bypass;
   logic                          enqueue;
   logic                          pop;
@@ -78,8 +81,9 @@ module mbp_egress (
   // Queue control
   assign queue_empty = fill == 4'd0;
   assign output_free = !dl_valid | dl_ready;
-  assign pop = !queue_empty & output_free;
-  assign bypass = queue_empty & output_free;
+  assign output_open = output_free & !hold;
+  assign pop = !queue_empty & output_open;
+  assign bypass = queue_empty & output_open;
   assign enqueue = push & !bypass;
 
   always_ff @(posedge clk) begin
@@ -132,7 +136,7 @@ module mbp_egress (
   // Output register
   // A plain load enable, since dl_ready comes too late for a clock gate.
   always_ff @(posedge clk) begin
-    if (output_free & (pop | push)) begin
+    if (output_open & (pop | push)) begin
       output_word <= queue_empty ? push_word : head_word;
     end
   end
@@ -141,7 +145,7 @@ module mbp_egress (
     if (reset) begin
       dl_valid <= 1'b0;
     end else begin
-      dl_valid <= !output_free | pop | push;
+      dl_valid <= !output_free | pop | (push & !hold);
     end
   end
 

@@ -32,6 +32,7 @@ module mbp_reg_cdc #(
   localparam logic [3:0] INDEX_CONTROL = 4'd1;
   localparam logic [3:0] INDEX_RESERVED = 4'd3;
   localparam logic [3:0] INDEX_LAST = 4'd8;
+  localparam logic [3:0] INDEX_HOLD = 4'd13;
 
   logic [3:0] index;
   logic       mapped;
@@ -61,8 +62,8 @@ module mbp_reg_cdc #(
   // A transfer is decided as soon as psel is seen, from its setup phase on,
   // and pready is registered, so penable is not needed.
   assign index = paddr[5:2];
-  assign mapped = paddr[11:6] == 6'd0 && index != INDEX_RESERVED && index <= INDEX_LAST;
-  assign core_access = mapped && (pwrite ? index == INDEX_CONTROL : index != INDEX_ID);
+  assign mapped = paddr[11:6] == 6'd0 && (index != INDEX_RESERVED && index <= INDEX_LAST || index == INDEX_HOLD);
+  assign core_access = mapped && (pwrite ? index == INDEX_CONTROL || index == INDEX_HOLD : index != INDEX_ID);
 
   // Core state seen from pclk
   // Both copies reset to 1, the acknowledge to busy and the core to in reset,
@@ -130,7 +131,8 @@ module mbp_reg_cdc #(
   // Held access
   // Loaded only when a request is raised and never reset, so the values stay
   // put for as long as the core may take them, also after an APB reset has
-  // dropped the request. Only CONTROL is written, and it has two bits.
+  // dropped the request. Only CONTROL and HOLD are written, with two bits and
+  // one.
   always_ff @(posedge pclk) begin
     if (raise) begin
       held_write <= pwrite;

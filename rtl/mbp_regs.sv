@@ -1,7 +1,8 @@
-// Core-side registers: CONTROL, STATUS, the five event counters and the read
-// snapshot. The register crossing hands over each access as a one-cycle serve.
-// A write serve of index 1 loads CONTROL, and a read serve loads the indexed
-// register into read_data, which then holds until the next serve.
+// Core-side registers: CONTROL, STATUS, the five event counters, HOLD and the
+// read snapshot. The register crossing hands over each access as a one-cycle
+// serve. A write serve of index 1 loads CONTROL, one of index 13 loads HOLD,
+// and a read serve loads the indexed register into read_data, which then holds
+// until the next serve.
 module mbp_regs #(
   parameter int DEPTH = 14
 ) (
@@ -24,7 +25,8 @@ module mbp_regs #(
   input  logic        status_in_flight,
   input  logic        status_queue_busy,
 
-  output logic        pause
+  output logic        pause,
+  output logic        hold
 );
 
   localparam int COUNTERS = 5;
@@ -36,9 +38,11 @@ module mbp_regs #(
   localparam logic [3:0] INDEX_DROPS = 4'd6;
   localparam logic [3:0] INDEX_MISSES = 4'd7;
   localparam logic [3:0] INDEX_STALLS = 4'd8;
+  localparam logic [3:0] INDEX_HOLD = 4'd13;
 
   logic                control_pause;
   logic                control_clear;
+  logic                hold_bit;
   logic [COUNTERS-1:0] strobe;
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         selected;
@@ -55,6 +59,17 @@ module mbp_regs #(
   end
 
   assign pause = control_pause;
+
+  // HOLD, a register of its own so that writes of CONTROL leave it alone
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_bit <= 1'b0;
+    end else if (serve && serve_write && serve_index == INDEX_HOLD) begin
+      hold_bit <= serve_wdata[0];
+    end
+  end
+
+  assign hold = hold_bit;
 
   // Counters
   assign strobe = {count_stall, count_miss, count_drop, count_delta, count_event};
@@ -94,6 +109,7 @@ module mbp_regs #(
       INDEX_DROPS:   selected = counter[2];
       INDEX_MISSES:  selected = counter[3];
       INDEX_STALLS:  selected = counter[4];
+      INDEX_HOLD:    selected = {31'd0, hold_bit};
       default:       selected = '0;
     endcase
   end

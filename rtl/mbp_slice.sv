@@ -105,6 +105,7 @@ module mbp_slice #(
 
   // Registers and status
   logic                   pause;
+  logic                   hold;
   logic                   delta_sent;
   logic                   count_event;
   logic                   count_delta;
@@ -145,6 +146,7 @@ module mbp_slice #(
     .ev_ready       (ev_ready),
     .ev_data        (ev_data[105:0]),
     .pause          (pause),
+    .hold           (hold),
     .delta_sent     (delta_sent),
     .classified     (classified),
     .delta_count    (delta_count),
@@ -329,6 +331,7 @@ module mbp_slice #(
     .second_quantity (second_quantity),
     .second_count    (second_count),
     .second_edge     (second_edge),
+    .hold            (hold),
     .dl_valid        (dl_valid),
     .dl_ready        (dl_ready),
     .dl_data         (dl_data),
@@ -356,7 +359,8 @@ module mbp_slice #(
     .count_stall       (count_stall),
     .status_in_flight  (in_flight),
     .status_queue_busy (queue_busy),
-    .pause             (pause)
+    .pause             (pause),
+    .hold              (hold)
   );
 
   mbp_reg_cdc #(
