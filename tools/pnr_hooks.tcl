@@ -11,3 +11,8 @@ set_opt_config -keep_port_buffers 1
 # that meets it. laypnr would otherwise pad every near end against coupling, which sign-off
 # does not time, and add a thousand buffers at each stage.
 set hold_repair_options {-hold_missed_only}
+
+# Nets held to a range of routing layers, which the routers keep to where they can
+proc keep_net_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}

@@ -30,19 +30,22 @@ EQUIV_WALL ?= 1800
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(VIEWER) -version; $(KLAYOUT) -v
 
-# Equivalence: the placed netlist, scan outputs taken off and scan_en held low, against
+# Equivalence: the netlist that the Makefile names (the placed one, or the patched final
+# one of a metal-only change), scan outputs taken off and scan_en held low, against
 # the RTL, guided by the stages that synthesis wrote. The checker refuses paths through a
 # link, so it runs in the real build folder with its inputs one folder below.
+EQUIV_NETLIST_DB ?= $(RESULTS)/5_place.odb
+EQUIV_NETLIST ?= $(RESULTS)/5_place.v
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv
 EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
     $(foreach group,INVBUF_$(flavour)_SS_nldm_220122 SIMPLE_$(flavour)_SS_nldm_211120 AO_$(flavour)_SS_nldm_211120 OA_$(flavour)_SS_nldm_211120,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-equiv: $(RESULTS)/5_place.odb
+equiv: $(EQUIV_NETLIST_DB)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) -G DEPTH=$(DEPTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --ignore-assertions \
 	    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL) > $(LOGS)/equiv_ref.log 2>&1
-	python3 tools/equiv_netlist.py $(RESULTS)/5_place.v $(EQUIV_DIR)/in/net.v scan_out
+	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(RESULTS)/synth/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
