@@ -26,6 +26,25 @@ REPORTS := $(FLOW_BUILD)/reports
 LOGS := $(FLOW_BUILD)/logs
 HASH := $(FLOW_BUILD)/hash
 .DEFAULT_GOAL := all
+
+# Release 1.5 is a metal-only change of release 1.4's routed layout, which is rebuilt from
+# its own commit and held to its recorded database. With ECO_BASE_COMMIT empty the stages
+# below lay out the RTL afresh.
+ECO_BASE_COMMIT ?= 497470c
+ECO_BASE_SHA256 := 420b333fcaf22521f55bd77e57cde10131143c1c00a9c49ab7a7055b365cae2c
+ECO_BASE_DIR = $(FLOW_BUILD)/base
+ECO_BASE = $(ECO_BASE_DIR)/flow
+METAL_ECO_DIR := eco/metal
+
+# The netlist that the equivalence check compares with the RTL: the placed one of a fresh
+# layout, or the patched final one
+ifeq ($(strip $(ECO_BASE_COMMIT)),)
+EQUIV_NETLIST_DB := $(RESULTS)/5_place.odb
+EQUIV_NETLIST := $(RESULTS)/5_place.v
+else
+EQUIV_NETLIST_DB := $(RESULTS)/9_final.odb
+EQUIV_NETLIST := $(RESULTS)/final.v
+endif
 include tools/tools.mk
 
 SDC_FUNC := constraints/func.sdc
@@ -33,7 +52,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/verify.tcl flow/bank_clock.
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn scan place spares cts route eco final gds picture check-floorplan check-slvt check-outline \
+.PHONY: all synth floorplan pdn scan place spares cts route eco base metal_eco final gds picture check-floorplan check-slvt check-outline \
     check-clocks idle-power hold-buffers handoff early signoff equiv versions ci clean FORCE
 all: gds
 
@@ -55,7 +74,8 @@ define run_stage
 	@start=$$(date +%s); \
 	if ! FLOW_STAGE=$(1) FLOW_TOP=$(TOP) FLOW_IN=$(2) FLOW_OUT=$(3).partial FLOW_NETLIST=$(RESULTS)/1_synth.v \
 	    FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(REPORTS) FLOW_DEF=$(basename $(3)).def FLOW_HOOKS=$(PNR_HOOKS) \
-	    FLOW_ECO_DIR=eco FLOW_POST_TCL=$(call post_tcl,$(1)) $(PNR_RUN) flow/setup.tcl > $(LOGS)/$(1).log 2>&1; then \
+	    FLOW_ECO_DIR=$(if $(filter metal_eco,$(1)),$(METAL_ECO_DIR),eco) FLOW_SPARE_PLAN=$(RESULTS)/spares.csv \
+	    FLOW_POST_TCL=$(call post_tcl,$(1)) $(PNR_RUN) flow/setup.tcl > $(LOGS)/$(1).log 2>&1; then \
 	    grep -E '^Verify:' $(LOGS)/$(1).log || tail -n 30 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
 	if grep -E $(PNR_SDC_UNMATCHED) $(LOGS)/$(1).log; then \
 	    echo "$(1): a constraint names what the design lacks"; exit 1; fi; \
@@ -80,6 +100,8 @@ $(RESULTS)/1_synth.v: $(HASH)/synth
 	cp $(RESULTS)/synth/synth.v $@; \
 	echo "synth $$(( $$(date +%s) - $$start )) s" >> $(LOGS)/times.txt; \
 	cat $(RESULTS)/synth/synth_summary.txt
+
+ifeq ($(strip $(ECO_BASE_COMMIT)),)
 
 # Floorplan, power grid, scan, placement
 $(HASH)/floorplan: $(RESULTS)/1_synth.v FORCE
@@ -131,6 +153,63 @@ $(HASH)/final: $(RESULTS)/8_eco.odb FORCE
 $(RESULTS)/9_final.odb: $(HASH)/final
 	$(call run_stage,final,$(RESULTS)/8_eco.odb,$@)
 
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn: $(RESULTS)/3_pdn.odb
+scan: $(RESULTS)/4_scan.odb
+spares: $(RESULTS)/5_1_spares.odb
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/7_route.odb
+eco: $(RESULTS)/8_eco.odb
+
+else
+
+# The base: release 1.4's commit, as committed, built in a folder of its own by its own
+# flow. Its placed views, spare plan and bump map stand for this layout's.
+$(HASH)/base: FORCE
+	$(call stamp,/dev/null,COMMIT=$(ECO_BASE_COMMIT) SHA256=$(ECO_BASE_SHA256))
+$(ECO_BASE)/9_final.odb: $(HASH)/base
+	@echo "base: release commit $(ECO_BASE_COMMIT), log in $(ECO_BASE_DIR)/make.log"
+	@git cat-file -e $(ECO_BASE_COMMIT)^{commit} || { echo "base: commit $(ECO_BASE_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf $(ECO_BASE_DIR) && mkdir -p $(ECO_BASE_DIR)/src
+	@git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_DIR)/src
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(ECO_BASE_DIR)/src FLOW_BUILD=$(abspath $(ECO_BASE)) \
+	    $(abspath $(ECO_BASE))/9_final.odb > $(ECO_BASE_DIR)/make.log 2>&1 || { tail -n 20 $(ECO_BASE_DIR)/make.log; exit 1; }
+	@echo "$(ECO_BASE_SHA256)  $@" | sha256sum --quiet -c - || \
+	    { echo "base: $@ differs from the recorded database of commit $(ECO_BASE_COMMIT)"; exit 1; }
+	@echo "base: $$(sha256sum $@ | cut -c1-16)..., as recorded"
+$(ECO_BASE)/final.def $(ECO_BASE)/5_place.odb $(ECO_BASE)/5_place.def $(ECO_BASE)/5_place.v $(ECO_BASE)/spares.csv \
+    $(ECO_BASE)/bumps.csv: $(ECO_BASE)/9_final.odb
+
+$(RESULTS)/5_place.odb $(RESULTS)/5_place.def $(RESULTS)/5_place.v $(RESULTS)/spares.csv $(RESULTS)/bumps.csv: \
+    $(RESULTS)/%: $(ECO_BASE)/%
+	@mkdir -p $(RESULTS)
+	cp $< $@
+
+$(HASH)/metal_eco: $(ECO_BASE)/9_final.odb $(RESULTS)/spares.csv FORCE
+	$(call stamp,$(ECO_BASE)/9_final.odb $(RESULTS)/spares.csv $(FLOW_COMMON) flow/metal_eco.tcl flow/scan_chains.tcl $(wildcard $(METAL_ECO_DIR)/*.tcl))
+$(RESULTS)/8_metal_eco.odb: $(HASH)/metal_eco
+	@echo "$(ECO_BASE_SHA256)  $(ECO_BASE)/9_final.odb" | sha256sum --quiet -c - || \
+	    { echo "metal_eco: $(ECO_BASE)/9_final.odb differs from the recorded database of commit $(ECO_BASE_COMMIT)"; exit 1; }
+	$(call run_stage,metal_eco,$(ECO_BASE)/9_final.odb,$@)
+	@mv $@.partial.csv $(RESULTS)/spares_taken.csv
+	@mv $@.partial.scan.csv $(RESULTS)/scan_chains.csv
+$(RESULTS)/spares_taken.csv $(RESULTS)/scan_chains.csv: $(RESULTS)/8_metal_eco.odb
+
+$(HASH)/final: $(RESULTS)/8_metal_eco.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/final.tcl $(call post_tcl,final))
+$(RESULTS)/9_final.odb: $(HASH)/final
+	$(call run_stage,final,$(RESULTS)/8_metal_eco.odb,$@)
+
+base: $(ECO_BASE)/9_final.odb
+metal_eco: $(RESULTS)/8_metal_eco.odb
+
+# The chains as the ECO stage traced them in the patched layout, with the spare flip-flops
+# that it took
+SCAN_FLUSH_REPORT := $(LOGS)/metal_eco.log
+SCAN_FLUSH_TAKEN := $(RESULTS)/spares_taken.csv
+
+endif
+
 # The reader must know every cell's LEF: without its size a cell flipped in its row (FS)
 # is mirrored about its origin and lands one row too low.
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -146,14 +225,7 @@ $(RESULTS)/final.gds: $(HASH)/gds
 	@tail -n 1 $(LOGS)/gds.log
 
 synth: $(RESULTS)/1_synth.v
-floorplan: $(RESULTS)/2_floorplan.odb
-pdn: $(RESULTS)/3_pdn.odb
-scan: $(RESULTS)/4_scan.odb
 place: $(RESULTS)/5_place.odb
-spares: $(RESULTS)/5_1_spares.odb
-cts: $(RESULTS)/6_cts.odb
-route: $(RESULTS)/7_route.odb
-eco: $(RESULTS)/8_eco.odb
 final: $(RESULTS)/9_final.odb
 gds: $(RESULTS)/final.gds
 
@@ -184,18 +256,22 @@ check-clocks: $(RESULTS)/9_final.odb
 # Spare cells of the final layout held to the spare stage's plan: each planned spare present
 # and in its module, inputs on its tie cells, outputs on nothing, every core flip-flop in reach
 SPARE_PLAN = $(RESULTS)/spares.csv
-spares_check = FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/final.def CHECK_PLAN=$(SPARE_PLAN) CHECK_EDIT=$(1) \
+SPARES_TAKEN = $(if $(strip $(ECO_BASE_COMMIT)),$(RESULTS)/spares_taken.csv)
+spares_check = FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/final.def CHECK_PLAN=$(SPARE_PLAN) CHECK_TAKEN=$(SPARES_TAKEN) CHECK_EDIT=$(1) \
     $(VIEWER_RUN) checks/spares.tcl > $(LOGS)/check_spares$(2).log 2>&1
-check-spares: $(RESULTS)/9_final.odb $(SPARE_PLAN)
+check-spares: $(RESULTS)/9_final.odb $(SPARE_PLAN) $(SPARES_TAKEN)
 	@mkdir -p $(LOGS)
 	@$(call spares_check,,); status=$$?; grep -E '^(PASS|FAIL|Spares|  )' $(LOGS)/check_spares.log; \
 	    if [ $$status -ne 0 ]; then echo "check-spares: failed, log in $(LOGS)/check_spares.log"; exit 1; fi
 
 # Bad inputs, each of which must fail at the spare or flip-flop that was changed: a spare
-# removed, a spare output on a core net, a spare clock behind a gate, a flip-flop moved away
-check-spares-rejects: $(RESULTS)/9_final.odb $(SPARE_PLAN)
+# removed, a spare output on a core net, a spare clock behind a gate, a flip-flop moved away,
+# and after a metal-only change a taken spare cut off its net
+SPARES_REJECT_CASES = spare_removed:spares_present spare_output_connected:spare_outputs spare_clock_gated:spare_inputs \
+    flop_out_of_reach:spare_reach $(if $(SPARES_TAKEN),spare_taken_freed:spare_taken)
+check-spares-rejects: $(RESULTS)/9_final.odb $(SPARE_PLAN) $(SPARES_TAKEN)
 	@mkdir -p $(LOGS)
-	@for case in spare_removed:spares_present spare_output_connected:spare_outputs spare_clock_gated:spare_inputs flop_out_of_reach:spare_reach; do \
+	@for case in $(SPARES_REJECT_CASES); do \
 	    name=$${case%%:*}; item=$${case##*:}; \
 	    if $(call spares_check,tests/faults/$$name.tcl,_$$name); then \
 	        echo "check-spares-rejects: the check passed the $$name case"; exit 1; fi; \
@@ -204,7 +280,7 @@ check-spares-rejects: $(RESULTS)/9_final.odb $(SPARE_PLAN)
 	    test -n "$$changed" && grep -F "FAIL $$item: $$changed" $(LOGS)/check_spares_$$name.log > /dev/null || \
 	        { echo "check-spares-rejects: the $$name case failed, but not at $$item; log in $(LOGS)/check_spares_$$name.log"; exit 1; }; \
 	done
-	@echo "check-spares-rejects: the check rejected all four bad inputs"
+	@echo "check-spares-rejects: the check rejected all $(words $(SPARES_REJECT_CASES)) bad inputs"
 
 # What-if estimates of the three likely metal-only changes: the nearest free spare of each
 # joined pin and the slow corner's setup slack with the spare in the path
@@ -267,7 +343,7 @@ model_tables = FLOW_TOP=$(TOP) MODEL_CORNER=$(1) MODEL_PART=$(2) MODEL_DEF=$(RES
     $(VIEWER_RUN) flow/model_constraints.tcl
 
 # The small text views, also committed under views/
-VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.csv $(TOP)_bumps.csv $(TOP)_spares.csv
+VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.csv $(TOP)_bumps.csv $(TOP)_spares.csv $(TOP)_scan.csv
 
 handoff: $(RESULTS)/final.gds $(SIGNOFF_RC)/SS.spef
 	@test -f $(HANDOFF_IR_DIR)/ir_summary.csv || { echo "handoff: no IR maps in $(HANDOFF_IR_DIR) (ir_summary.csv is missing);" \
@@ -324,6 +400,7 @@ handoff: $(RESULTS)/final.gds $(SIGNOFF_RC)/SS.spef
 	   echo "note: each model's setup, hold and clock-to-output tables are measured again on the block's timer with sign-off's extraction, at every point of each table, with no input delay and no clock uncertainty (flow/model_constraints.tcl)."; \
 	   echo "note: the SDC files are the func and shift modes as the timer reads them at $(firstword $(HANDOFF_CORNERS)), after the clock tree."; \
 	   echo "note: $(TOP)_spares.csv places every spare cell of the spare stage's plan (instance, cell, lower-left corner, orientation, module, and whether it is still free)."; \
+	   echo "note: $(TOP)_scan.csv gives each scan chain's flip-flops in shift order from scan_in, as traced in the layout."; \
 	   echo "note: ir/ is a copy of $(abspath $(HANDOFF_IR_DIR)), which make ir writes from the final.def of its build, with the per-instance power of sign-off's power check on the peak workload."; \
 	   echo "files:"; \
 	   cd $(HANDOFF) && find . -type f ! -name 'manifest.txt*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > $(HANDOFF)/manifest.txt.partial

@@ -36,7 +36,8 @@ xcheck: $(CELL_MODELS)
 # $(1) log folder, $(2) netlist
 SCAN_FLUSH_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_FLUSH_REPORT ?= $(FLOW_BUILD)/logs/scan.log
-scan_flush_run = SCAN_FLUSH_DIR=$(1) SCAN_FLUSH_NETLIST=$(2) SCAN_FLUSH_REPORT=$(SCAN_FLUSH_REPORT) \
+SCAN_FLUSH_TAKEN ?=
+scan_flush_run = SCAN_FLUSH_DIR=$(1) SCAN_FLUSH_NETLIST=$(2) SCAN_FLUSH_REPORT=$(SCAN_FLUSH_REPORT) SCAN_FLUSH_TAKEN=$(SCAN_FLUSH_TAKEN) \
     SIM_COMMAND="$(SIM_RUN) $(SIM_NO_TIMING) $(SIM_TOP) scan_flush_tb" \
     SIM_FILES="$(2) $(RAM_MODEL) checks/scan_flush_tb.sv $(foreach model,$(CELL_MODELS),$(SIM_LIBRARY) $(model))" \
     checks/scan_flush.sh

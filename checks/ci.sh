@@ -40,13 +40,13 @@ rejects() {
     fi
 }
 
-# The flow on a bad input, in a build folder of its own
+# The flow on a bad input, in a build folder of its own, laid out afresh
 fault_flow() {
     local name=$1
     local target=$2
     shift 2
     rm -rf "build/ci/faults/$name"
-    make "$target" FLOW_BUILD="build/ci/faults/$name" "$@"
+    make "$target" FLOW_BUILD="build/ci/faults/$name" ECO_BASE_COMMIT= "$@"
 }
 
 signoff_only() {

@@ -18,6 +18,14 @@ chains=$(echo "$lengths" | grep -c length)
 [ "$chains" -eq 9 ] || fail "$SCAN_FLUSH_REPORT gives $chains chains, not 9"
 # Spare flip-flops join no chain
 flops=$(grep -E '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$SCAN_FLUSH_NETLIST" | grep -cvE '^ *[A-Za-z0-9_]+ spare_[0-9]+_')
+# Spare flip-flops that a metal-only change has taken join the chains
+if [ -n "${SCAN_FLUSH_TAKEN:-}" ]; then
+    [ -s "$SCAN_FLUSH_TAKEN" ] || fail "$SCAN_FLUSH_TAKEN is missing or empty"
+    head -n 1 "$SCAN_FLUSH_TAKEN" | grep -qx 'instance,cell,module,function' || fail "$SCAN_FLUSH_TAKEN has no map header"
+    taken=$(grep -cE '^spare_[0-9]+_flop_[0-9]+,SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+,spare_[0-9]+,FLOP$' "$SCAN_FLUSH_TAKEN")
+    flops=$((flops + taken))
+    echo "scan flush: $taken spare flip-flops taken by the change, from $SCAN_FLUSH_TAKEN"
+fi
 echo "scan flush: $flops scan flops in $SCAN_FLUSH_NETLIST, chains" $(echo "$lengths" | sed 's/.*=//')
 
 start=$(date +%s)

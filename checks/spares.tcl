@@ -1,4 +1,5 @@
-# Spare cells of a routed DEF (CHECK_DEF) held to the spare stage's plan (CHECK_PLAN)
+# Spare cells of a routed DEF (CHECK_DEF) held to the spare stage's plan (CHECK_PLAN), and
+# to the map of spares that a metal-only change has taken (CHECK_TAKEN, where given)
 
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source [file join $flow_dir settings.tcl]
@@ -75,6 +76,35 @@ dict for {module cells} $module_cells {
 }
 verdict spare_plan $faults "[dict size $modules] modules of [llength $recipe] cells, [dict size $planned] spares"
 
+# Spares that a change has taken: instance, cell, module, function
+set taken {}
+if {[info exists ::env(CHECK_TAKEN)] && $::env(CHECK_TAKEN) ne ""} {
+    set faults {}
+    set file [open $::env(CHECK_TAKEN)]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {[lindex $lines 0] ne "instance,cell,module,function"} {
+        lappend faults "$::env(CHECK_TAKEN) does not start with the header instance,cell,module,function"
+    }
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line ,]
+        if {[llength $fields] != 4} {
+            lappend faults "unreadable line '$line'"
+            continue
+        }
+        lassign $fields instance cell module function
+        if {![dict exists $planned $instance]} {
+            lappend faults "$instance is taken but not planned"
+        } elseif {[dict get $planned $instance] ne [list $module $cell]} {
+            lappend faults "$instance is taken as $cell of $module, planned [join [dict get $planned $instance] { }]"
+        }
+        if {[dict exists $taken $instance]} { lappend faults "$instance is taken twice" }
+        dict set taken $instance $function
+    }
+    if {![dict size $taken]} { lappend faults "the map takes no spare" }
+    verdict spare_map $faults "[dict size $taken] spares taken by the change"
+}
+
 # Every planned spare present, of its cell, within its module
 set faults {}
 set counts {}
@@ -109,19 +139,39 @@ dict for {cell count} $counts {
 }
 
 # Inputs on the tie-low cell of their own module, clock pins on the free-running tree of
-# the module's clock, outputs on nothing
+# the module's clock, outputs on nothing. A taken spare keeps its clock, and its output
+# must be on a net; a taken tie-high cell feeds only its own module's taken spares.
 set input_faults {}
 set output_faults {}
+set taken_faults {}
 set inputs 0
 set clocked 0
+set free_roles {}
 dict for {instance module} $spares {
     set inst [$block findInst $instance]
     set kind [dict get $module_kinds $module]
     set clock [expr {[dict exists $spare_clocks $kind] ? [dict get $spare_clocks $kind] : $spare_default_clock}]
+    set is_taken [dict exists $taken $instance]
+    set driving 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin $instance/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {$is_taken && !([$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK")} {
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set driving 1
+                if {$instance eq "${module}_tie_high"} {
+                    foreach other [$net getITerms] {
+                        if {$other eq $iterm} continue
+                        set name [[$other getInst] getName]
+                        if {![dict exists $taken $name] || ![dict exists $spares $name] || [dict get $spares $name] ne $module} {
+                            lappend taken_faults "$pin drives $name/[[$other getMTerm] getName], not a taken spare of $module"
+                        }
+                    }
+                }
+            }
+            continue
+        }
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
             incr clocked
             set reached [expr {$net eq "NULL" ? "" : [free_running_clock $net]}]
@@ -153,6 +203,15 @@ dict for {instance module} $spares {
             }
         }
     }
+    if {$is_taken && !$driving} {
+        lappend taken_faults "$instance is taken, but its output is on no net"
+    }
+    if {!$is_taken} {
+        dict lappend free_roles [[$inst getMaster] getName] $module
+    }
+}
+if {[dict size $taken]} {
+    verdict spare_taken $taken_faults "[dict size $taken] taken spares drive nets, and taken tie-high cells feed only their own module's taken spares"
 }
 verdict spare_inputs $input_faults "$inputs inputs on the tie-low cell of their own module, $clocked clock pins on the free-running tree of their module's clock"
 verdict spare_outputs $output_faults "no output of a spare is on a net, but the tie-low cells'"
@@ -192,6 +251,32 @@ foreach inst [$block getInsts] {
 }
 if {!$flops} { lappend faults "no core flip-flop found" }
 verdict spare_reach $faults [format "%d core flip-flops, the farthest %s, within %.1f um" $flops $worst_flop $spare_reach]
+
+# Reach of the free spares of each cell, reported and not required
+if {[dict size $taken]} {
+    dict for {cell free_modules} $free_roles {
+        set free_modules [lsort -unique $free_modules]
+        set worst 0.0
+        foreach inst [$block getInsts] {
+            if {[dict exists $spares [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            set is_flop 0
+            foreach pattern $flop_masters {
+                if {[string match $pattern $master]} { set is_flop 1 }
+            }
+            if {!$is_flop} continue
+            lassign [centre $inst] x y
+            set nearest Inf
+            foreach module $free_modules {
+                lassign [dict get $modules $module] module_x module_y
+                set distance [expr {abs($x - $module_x) + abs($y - $module_y)}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest > $worst} { set worst $nearest }
+        }
+        puts [format "Spares: free %-22s in %2d modules, worst flip-flop distance %.1f um" $cell [llength $free_modules] $worst]
+    }
+}
 puts [format "Spares: %d cells in %d modules, worst flip-flop distance %.1f um" [dict size $spares] [dict size $modules] $worst]
 
 if {$failed} { exit 1 }

@@ -259,3 +259,8 @@ foreach line $planned {
 }
 close $file
 puts "Handoff: [llength $planned] spares in $out/${top}_spares.csv"
+
+# Scan chains in shift order from scan_in, traced in the layout
+source [file join [file dirname [info script]] scan_chains.tcl]
+write_scan_chains $out/${top}_scan.csv $header
+puts "Handoff: scan chains in $out/${top}_scan.csv"

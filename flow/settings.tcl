@@ -65,6 +65,10 @@ set south_bytes_dl 20
 # M1 holds only the cells' pins and rails; M8 and M9 carry the supply alone.
 set signal_layers M2-M7
 set clock_layers M4-M7
+# A metal-only change guides its nets below M6, so that M6, M7 and their vias keep
+# release 1.4's masks
+set metal_eco_signal_layers M2-M5
+set metal_eco_clock_layers M4-M5
 set route_adjustment 0.25
 
 # Scan

@@ -35,7 +35,7 @@ set_dont_use $dont_use_cells
 # scan_en stays free and timed on clk, so that repair builds its tree and sees the hold of
 # the shift paths, which sign-off times in the shift mode.
 set free_scan_enable 1
-set clock_tree_built [expr {$stage in {route eco final}}]
+set clock_tree_built [expr {$stage in {route eco metal_eco final}}]
 set sdc_file $::env(FLOW_SDC)
 read_sdc $sdc_file
 

@@ -5,6 +5,15 @@
 [vars]
 build = "build/flow"
 
+# Release 1.5 changes release 1.4's routed layout in metal alone: its base layers, pins,
+# pin order and outline must be those of release 1.4, which the flow rebuilds from its own
+# commit. The masks named under layers are held unchanged as well; the change alters M1
+# to M6 and V1 to V5 (specification, Spare cells).
+[frozen]
+start = "$build/base/flow/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
 [files]
 synth = "$build/1_synth.v"
 def = "$build/final.def"
@@ -153,6 +162,10 @@ built = "$build/handoff/mbp_slice_bumps.csv"
 [[rebuilt]]
 committed = "views/mbp_slice_spares.csv"
 built = "$build/handoff/mbp_slice_spares.csv"
+
+[[rebuilt]]
+committed = "views/mbp_slice_scan.csv"
+built = "$build/handoff/mbp_slice_scan.csv"
 
 # The project's extra testbench: the bank write cases, with every bank's reads and writes
 # checked at the macro pins, counted for coverage and mutants
