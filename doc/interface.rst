@@ -335,13 +335,17 @@ repeated or reordered.
 - Deltas of events already accepted, and of events accepted while hold is 1,
   wait in the delta queue. The output register takes none while hold is 1, so
   the places are the queue's eleven, and ``ev_ready`` is 1 only while two of
-  those eleven are neither filled nor reserved. When hold is set with the
-  queue full (eleven deltas queued or reserved and one offered), the offered
-  delta stays until it is taken, the eleven wait, and ``ev_ready`` stays 0.
-  No delta is dropped for want of room.
+  those eleven are neither filled nor reserved. A delta offered when hold was
+  set keeps the output register's place until it is taken, as it would with
+  ``dl_ready`` at 0. When hold is set with the queue full (eleven deltas
+  queued or reserved and one offered), the offered delta stays until it is
+  taken, the eleven wait, and ``ev_ready`` stays 0. No delta is dropped for
+  want of room.
 - When hold returns to 0, the first waiting delta enters the output register
-  at the edge after HOLD is loaded with 0, and the rest follow one a cycle
-  while ``dl_ready`` is 1, which is the full rate.
+  at the first edge at which that register is free, which is the edge after
+  HOLD is loaded with 0 unless a delta offered since before the hold is still
+  waiting for ``dl_ready``. The rest follow one a cycle while ``dl_ready`` is
+  1, which is the full rate.
 - pause and hold are independent: pause holds ``ev_ready`` at 0 at the event
   port, hold stops deltas at the delta port, and either may be set with or
   without the other.

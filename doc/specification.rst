@@ -134,6 +134,23 @@ left, and needs two free places on top of eight, so ten places are the least
 that never stop an event. The queue holds 12 deltas, counting the output
 register, which leaves two places for the registered ready.
 
+While HOLD is set (Interface specification, Holding the output) an empty
+output register takes no delta, so the queue's own eleven entries are all the
+room, and ``ev_ready`` then asks for at most nine places in use before an
+accept in place of ten. A delta that is still offered keeps its place in the
+output register, and the bound stays at ten while it waits, since the queue
+alone then holds the other eleven. The bound is read one edge ahead of the
+accept, so HOLD can rise, or the offered delta leave, between the two and let
+an event in on the bound of twelve. That is still safe. A delta offered when
+HOLD rises is the twelfth place until it is taken, and one taken meanwhile
+frees its own place. If the output register is empty, the queue is empty too,
+since a queued delta would have moved into it, and every reservation belongs
+to an event still in the pipeline. Events are accepted every second edge at most and classified six
+edges after acceptance, so at most three of them (six places) are in flight,
+and the late accept brings the count to eight. The assertion
+``push_finds_room`` fires on any push into a full queue, and the hold tests of
+the extra testbench fill the queue under HOLD.
+
 Clocks, resets and modes
 ------------------------
 

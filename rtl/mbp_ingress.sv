@@ -14,7 +14,7 @@ module mbp_ingress (
   input  logic [105:0] ev_data,
 
   input  logic         pause,
-  input  logic         hold,
+  input  logic         output_shut,
   input  logic         delta_sent,
   input  logic         classified,
   input  logic [1:0]   delta_count,
@@ -105,8 +105,9 @@ module mbp_ingress (
 
   // ev_ready is set from the credits one cycle ahead of the accept edge. No
   // event can be accepted in that cycle, so the credits can only fall meanwhile.
-  // While HOLD is set the output register takes no delta, so the places are the
-  // queue's eleven and an event needs its two credits within those.
+  // While HOLD keeps the output register empty, it takes no delta, so the places
+  // are the queue's eleven and an event needs its two credits within those. A
+  // delta still offered under HOLD keeps its place until it is taken.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 1'b0;
@@ -114,7 +115,7 @@ module mbp_ingress (
       credits_used <= '0;
     end else begin
       phase <= !phase;
-      ev_ready <= !phase & !pause & (credits_used <= 4'(QUEUE_PLACES - 2) - {3'd0, hold});
+      ev_ready <= !phase & !pause & (credits_used <= 4'(QUEUE_PLACES - 2) - {3'd0, output_shut});
       credits_used <= credits_used + (accept ? 4'd2 : 4'd0) - {3'd0, delta_sent} - {2'd0, credits_returned};
     end
   end

@@ -106,6 +106,7 @@ module mbp_slice #(
   // Registers and status
   logic                   pause;
   logic                   hold;
+  logic                   output_shut;
   logic                   delta_sent;
   logic                   count_event;
   logic                   count_delta;
@@ -138,6 +139,9 @@ module mbp_slice #(
     .reset         (apb_reset)
   );
 
+  // Under HOLD an empty output register is no place for a delta
+  assign output_shut = hold & !dl_valid;
+
   mbp_ingress u_ingress (
     .clk            (clk),
     .reset          (reset),
@@ -146,7 +150,7 @@ module mbp_slice #(
     .ev_ready       (ev_ready),
     .ev_data        (ev_data[105:0]),
     .pause          (pause),
-    .hold           (hold),
+    .output_shut    (output_shut),
     .delta_sent     (delta_sent),
     .classified     (classified),
     .delta_count    (delta_count),

@@ -174,3 +174,12 @@ top = "mbp_cases_tb"
 files = ["tb/mbp_model.sv", "tb/mbp_source.sv", "tests/mbp_bank_watch.sv", "tests/mbp_cases_tb.sv"]
 plusargs = ["+test=cases +seed=1", "+test=cases +seed=2", "+test=cases +seed=3"]
 timescale = "1ns/1ps"
+
+# The HOLD register's bench: hold on running traffic and with back-pressure, an offered delta,
+# the queue's eleven places, pause, and core resets under hold
+[[extra_bench]]
+top = "mbp_hold_tb"
+files = ["tb/mbp_model.sv", "tb/mbp_source.sv", "tests/mbp_hold_tb.sv"]
+plusargs = ["+test=hold +seed=1", "+test=hold +seed=2", "+test=hold +seed=3",
+    "+test=hold_room +seed=1", "+test=hold_room +seed=2", "+test=hold_room +seed=3"]
+timescale = "1ns/1ps"
