@@ -185,7 +185,10 @@ $(RESULTS)/5_place.odb $(RESULTS)/5_place.def $(RESULTS)/5_place.v $(RESULTS)/sp
 	@mkdir -p $(RESULTS)
 	cp $< $@
 
-$(HASH)/metal_eco: $(ECO_BASE)/9_final.odb $(RESULTS)/spares.csv FORCE
+# The base's bump map and placed views come along for the drop analysis and the checks,
+# and the synthesized new RTL for the equivalence checks
+$(HASH)/metal_eco: $(ECO_BASE)/9_final.odb $(RESULTS)/spares.csv $(RESULTS)/bumps.csv $(RESULTS)/5_place.odb \
+    $(RESULTS)/5_place.def $(RESULTS)/5_place.v $(RESULTS)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/9_final.odb $(RESULTS)/spares.csv $(FLOW_COMMON) flow/metal_eco.tcl flow/scan_chains.tcl $(wildcard $(METAL_ECO_DIR)/*.tcl))
 $(RESULTS)/8_metal_eco.odb: $(HASH)/metal_eco
 	@echo "$(ECO_BASE_SHA256)  $(ECO_BASE)/9_final.odb" | sha256sum --quiet -c - || \
@@ -289,7 +292,7 @@ spare-paths: $(RESULTS)/9_final.odb
 	    $(VIEWER_RUN) checks/spare_paths.tcl > $(LOGS)/spare_paths.log 2>&1 || { tail -n 5 $(LOGS)/spare_paths.log; exit 1; }
 	@sed -n '/^change /,$$p' $(LOGS)/spare_paths.log
 
-.PHONY: check-spares check-spares-rejects spare-paths
+.PHONY: check-spares check-spares-rejects spare-paths eco-paths
 
 # Idle power: sign-off's power check, in a configuration of its own, on the idle stretch of
 # the idle run (both clocks running, no event, no APB access), held to 10 mW at TT
@@ -332,6 +335,16 @@ $(SIGNOFF_RC)/SS.spef: $(RESULTS)/9_final.odb
 	    tail -n 20 $(LOGS)/parasitics.log; echo "parasitics: the extraction failed"; exit 1; fi
 	@for corner in $(HANDOFF_CORNERS); do test -s $(SIGNOFF_RC)/$$corner.spef || \
 	    { echo "parasitics: no $(SIGNOFF_RC)/$$corner.spef"; exit 1; }; done
+
+# Slack of the paths that a metal-only change made, through each of its nets, on
+# sign-off's extraction: setup at SS and hold at FF, each corner in a session of its own
+eco-paths: $(RESULTS)/9_final.odb $(SIGNOFF_RC)/SS.spef
+	@for corner in SS FF; do \
+	    FLOW_TOP=$(TOP) CHECK_CORNER=$$corner CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(SIGNOFF_RC)/$$corner.spef \
+	        CHECK_SDC=$(SDC_FUNC) $(VIEWER_RUN) checks/eco_paths.tcl > $(LOGS)/eco_paths_$$corner.log 2>&1 || \
+	        { tail -n 5 $(LOGS)/eco_paths_$$corner.log; exit 1; }; \
+	    echo "eco-paths: $$corner"; sed -n '/^net /,$$p' $(LOGS)/eco_paths_$$corner.log; \
+	done
 
 # Each model as the router's writer gives it, with its setup, hold and clock-to-output
 # tables then measured again on the block's own timer with sign-off's extraction at every
@@ -511,3 +524,4 @@ clean:
 # Own checks of the RTL and the final netlist
 include checks/checks.mk
 include checks/assertions.mk
+include checks/hold.mk
