@@ -58,6 +58,8 @@ eco_gate eco_output_free INV {net3256} {} {rebuffer3407}
 eco_gate eco_output_kept_or_open NAND2 {eco_output_free eco_hold} {} {rebuffer3407}
 eco_gate eco_valid_next AND2 {_22977_ eco_output_kept_or_open} {{rebuffer3407 A}} {rebuffer3407}
 
-# Event port: credits at most 9 with hold, by clearing the credits_used[0] complement
-# (_07250_) in the at-most-10 term of ev_ready's next state
-eco_gate eco_credits_low AND2 {_07250_ eco_hold_far_n} {{_37871_ A1}} {_37871_}
+# Event port: credits at most 9 while hold keeps the output register empty, by clearing
+# the credits_used[0] complement (_07250_) in the at-most-10 term of ev_ready's next
+# state unless dl_valid (net342) holds an offered delta
+eco_gate eco_output_shut_n OR2 {eco_hold_far_n net342} {} {_37871_}
+eco_gate eco_credits_low AND2 {_07250_ eco_output_shut_n} {{_37871_ A1}} {_37871_}
