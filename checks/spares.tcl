@@ -256,7 +256,7 @@ verdict spare_reach $faults [format "%d core flip-flops, the farthest %s, within
 if {[dict size $taken]} {
     dict for {cell free_modules} $free_roles {
         set free_modules [lsort -unique $free_modules]
-        set worst 0.0
+        set free_worst 0.0
         foreach inst [$block getInsts] {
             if {[dict exists $spares [$inst getName]]} continue
             set master [[$inst getMaster] getName]
@@ -272,9 +272,9 @@ if {[dict size $taken]} {
                 set distance [expr {abs($x - $module_x) + abs($y - $module_y)}]
                 if {$distance < $nearest} { set nearest $distance }
             }
-            if {$nearest > $worst} { set worst $nearest }
+            if {$nearest > $free_worst} { set free_worst $nearest }
         }
-        puts [format "Spares: free %-22s in %2d modules, worst flip-flop distance %.1f um" $cell [llength $free_modules] $worst]
+        puts [format "Spares: free %-22s in %2d modules, worst flip-flop distance %.1f um" $cell [llength $free_modules] $free_worst]
     }
 }
 puts [format "Spares: %d cells in %d modules, worst flip-flop distance %.1f um" [dict size $spares] [dict size $modules] $worst]
