@@ -36,7 +36,7 @@ foreach name [lsort $nets] {
             continue
         }
         set path [lindex $paths 0]
-        set slack [expr {[get_property $path slack] * 1000.0}]
+        set slack [get_property $path slack]
         puts [format "%-24s %-6s %9.1f  %s" $name $check $slack [get_full_name [get_property $path endpoint]]]
     }
 }
