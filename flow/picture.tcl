@@ -158,14 +158,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Spare modules, a cross at each tie-low cell
+# Spare modules, a cross at each tie-low cell, in orange where a change took a spare
 set spares 0
+set taken_modules {}
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_\d+_tie_low$} [$inst getName]]} {
+    if {![regexp {^(spare_\d+)_} [$inst getName]] || [regexp {_tie_low$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set taken_modules [lindex [regexp -inline {^spare_\d+} [$inst getName]] 0] 1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_tie_low$} [$inst getName] -> module]} {
         incr spares
         set box [$inst getBBox]
         add_label -position [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
-            -anchor center -color white -size $text_size "+"
+            -anchor center -color [expr {[dict exists $taken_modules $module] ? "orange" : "white"}] -size $text_size "+"
     }
 }
 
@@ -177,6 +186,7 @@ foreach {name group colour} $legend {
 }
 lappend entries "\u25a1 hold, ports" gray "\u25bc pins" "#cb1e58"
 if {$spares} { lappend entries "+ spares" white }
+if {[dict size $taken_modules]} { lappend entries "+ spares taken" orange }
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($micron)}]
 set die_height [expr {[$die yMax] / double($micron)}]
