@@ -90,10 +90,13 @@ step equivalence make equiv
 step early make early
 step assertions make check-assertions
 step assertions_rejects make check-assertions-rejects
+step hold make check-hold
+step hold_rejects make check-hold-rejects
 
-# Spare cells on the flow's final database
+# Spare cells and the scan chains on the flow's final database, the metal-only change
 step spares make check-spares
 step spares_rejects make check-spares-rejects
+step scan_flush make scan-flush
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -298,6 +298,107 @@ author, with a few cases run on copies of a built layout. Its rows are E1 to E12
      - The check writes ``check_spares.log``.
      - ``make check-spares``
 
+The HOLD change of release 1.5 and its patch plan (the RTL change, the change script and
+the metal-only stage, against release 1.4's routed netlist) were reviewed once by reading,
+independently of their author, before the first run of the stage. The review traced the
+named nets in the netlist, replayed the patched next states as truth tables and ran a
+cycle model of the credits and the queue. While it ran, the change script's logic was
+applied once to the base database in a scratch session without routing, and sign-off's
+``equiv`` and ``rtl`` passed on that netlist. Its rows are H1 to H11. B1 is a failure of the
+HOLD testbench, which was written from the interface text by another author.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The script names ``u_reg_cdc.serve_index[0]$_DFFE_PP_`` without the escapes that
+       the DEF shows, so the lookup would fail after the flip-flop was taken.
+     - blocker
+     - None needed: the database holds the name unescaped (the DEF writer escapes it), and
+       the stage fails on any name that it cannot find.
+     - The stage's chain trace (chain 0 of 943 flip-flops), ``make scan-flush``
+   * - H2
+     - The taken tie-high cell is written to the map with an empty module, so
+       ``check-spares`` fails on every run.
+     - major
+     - The stage records the module.
+     - ``make check-spares`` (``spare_map``, 30 spares)
+   * - H3
+     - The scan flush leaves out every spare flip-flop, but the HOLD register is now in a
+       chain: 7,580 flip-flops in the chains against 7,579 counted.
+     - major
+     - The flush counts the spare flip-flops that the map takes.
+     - ``make scan-flush`` (7,580 flip-flops)
+   * - H4
+     - In the metal-only flow ``make equiv`` compared release 1.4's placed netlist with
+       the new RTL.
+     - major
+     - It compares the patched final netlist.
+     - ``make equiv`` (equivalent), sign-off's ``equiv`` and ``rtl``
+   * - H5
+     - The patch puts a gate and about 60 um of wire on ``dl_ready``'s path to the output
+       register's load enable and the fill count.
+     - major
+     - The pop, enqueue and load-enable gates take hold on their slow inputs (queue
+       empty, a push or a queued delta). An inverter and a NAND2 on the ``dl_ready`` side
+       were measured first: the flow's worst setup slack fell to 17.8 ps.
+     - Flow worst setup 56.7 ps, as before; ``make eco-paths``
+   * - H6
+     - The routing step destroys many nets' wires, may move others, and nothing judges
+       the result; the layers are set after the session starts.
+     - major
+     - The stage fails on any router violation and sets the layers first. Sign-off's
+       ``[frozen]`` holds the masks that the change must not touch and counts the nets
+       routed again. The flow does not compare each untouched net's wires with the base.
+     - ``frozen`` (13 of 13, 65 nets routed again)
+   * - H7
+     - With hold set and a delta offered, the bound of nine counts the offered delta, so
+       ``ev_ready`` falls one place earlier than the interface text says, and the text's
+       edge of resumption is wrong while that delta waits.
+     - minor
+     - The RTL counts eleven places only while hold keeps the output register empty, as
+       the text says, and the text gives the edge of resumption. The delta queue section
+       argues why a hold that rises between the ready decision and the accept cannot
+       overflow the queue. No new assertion: ``push_finds_room`` fires on any overflow.
+     - ``+test=hold_room`` (three seeds), ``make check-assertions``
+   * - H8
+     - The stage clears do-not-touch and restores it only on the tie-low nets; an
+       inverter (``_24834_``) is left driving a net with no load.
+     - minor
+     - Every spare, tie net and net of the change is marked again at the end of the stage.
+       The inverter stays, since removing a cell would change the base layers.
+     - ``structure``, ``frozen``
+   * - H9
+     - The new scan links and the new register's input need hold time at FF, and only
+       spare buffers could add delay.
+     - minor
+     - None needed.
+     - ``slack`` (hold +5.7 ps at FF, both modes), ``make eco-paths``
+   * - H10
+     - The north-east modules run out of NAND2, NOR2, AOI22 and OAI21 cells, and one gate
+       lands 39.6 um from its loads.
+     - minor
+     - Accepted: that gate is on a ``pclk`` path. The reach of the free spares is reported.
+     - ``make check-spares``
+   * - H11
+     - The hand-off's scan view is not committed, so ``rebuilt`` fails.
+     - minor
+     - The view is committed with the release's views.
+     - ``rebuilt``
+   * - B1
+     - ``+test=hold_room``: with hold set, a delta offered and nine queued, ``ev_ready``
+       stays 0 although two of the queue's eleven places are free (every seed, at 596.8,
+       1,712.8 and 2,788.0 ns).
+     - minor
+     - As H7: the RTL keeps the twelfth place while the offered delta waits.
+     - ``+test=hold_room``, ``make check-hold``
+
 Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
 r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
 ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as

@@ -53,6 +53,9 @@ equal to the ones it has just built.
      - ``mbp_slice_spares.csv``
      - Instance, cell, lower-left corner in um, orientation, module and whether it is
        still free, for every spare cell
+   * - Scan chains
+     - ``mbp_slice_scan.csv``
+     - Every scan chain's flip-flops in shift order from ``scan_in``, traced in the layout
    * - Drop maps
      - ``ir/``
      - VDD and VSS at 1.0 and 1.25 times the peak power, as pictures and as the
@@ -193,10 +196,14 @@ chain 8 on ``pclk``.
      - Clock
      - Flip-flops
      - Ports
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - 940 each
-     - ``scan_in[0..6]``, ``scan_out[0..6]``
+     - 943
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 6
+     - ``clk``
+     - 942 each
+     - ``scan_in[1..6]``, ``scan_out[1..6]``
    * - 7
      - ``clk``
      - 935
@@ -211,7 +218,9 @@ case analysis, so the tester must settle ``scan_en`` at least one shift period b
 the first shift edge and hold it through the last. The chains invert on cells with only
 an inverted output, so a chain of odd length gives the pattern at ``scan_out``
 inverted. The banks are disabled while ``scan_en`` is 1. After shifting, both resets must
-be applied before functional use.
+be applied before functional use. Release 1.5 threads the HOLD register into chain 0,
+between ``u_reg_cdc.serve_index[2]`` and ``serve_index[0]``, so chain 0 grew by one and its
+output now comes inverted; ``mbp_slice_scan.csv`` gives every chain's order.
 
 Power
 -----
@@ -260,12 +269,15 @@ Spare cells
 The block holds 42 modules of spare cells, 546 cells in all (specification, Spare cells):
 in each, two LVT inverters, a NAND2, a NOR2, an AOI22, an OAI21, an XOR2, an AO22, a
 BUFx4 and two scan flip-flops of the core's kind, with every input tied to the module's
-own tie-low cell and a tie-high cell left free. No spare output drives anything, and the
-spare flip-flops are on no clock and in no scan chain. Every core flip-flop lies within
-20 um of a module centre, and every spare within 4 um of it.
+own tie-low cell and a tie-high cell left free. The spare flip-flops hang on the
+register tree of their module's clock and are in no scan chain. Every core flip-flop lies
+within 20 um of a module centre, and every spare within 4 um of it.
 
-``mbp_slice_spares.csv`` places each spare. A metal-only change to the block
-must keep every other cell and the base layers where they are, free a spare input by
-cutting its branch of the tie net, and join a spare flip-flop's clock pin to the nearest
-leaf net of the block's register tree. The Liberty models and the LEF do not change with
-the spares, which have no path to a pin.
+Release 1.5 took 30 of them for the HOLD register (specification, Spare cells, HOLD in
+metal): 27 gates, one flip-flop and two tie-high cells, in nine modules, most of them in
+the north-east corner by the APB side and along the south edge by the delta queue.
+``mbp_slice_spares.csv`` places each spare and marks these as no longer free. A later
+metal-only change must take only free spares, keep every other cell and the base layers
+where they are, and free a spare input by cutting its branch of the tie net. The LEF and
+the pin order did not change with release 1.5, and the Liberty models changed only where
+sign-off's extraction of the new wires moved them.

@@ -756,6 +756,213 @@ loads and is one gate long, so the estimate ties it high. This is a plan on pape
 metal-only stage that makes such a change, and the sign-off check that holds the base
 layers frozen, come with the change itself.
 
+HOLD in metal (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds the HOLD register (Interface specification, Registers and Holding the
+output) to release 1.4's routed layout in the metal and via layers alone. The flow
+rebuilds release 1.4 from its own commit (497470c), holds that database to its recorded
+checksum, and runs a ``metal_eco`` stage on it in place of a new layout. The stage reads
+the change script, takes the nearest free spare that can do each of its gates, frees the
+spare's inputs from the tie-low net, moves the named pins, and routes only the nets whose
+pins changed, with their guides held to M2 to M5. It then fails on any violation the
+router leaves. No cell is added, removed, moved or resized, and fill stays as placed.
+
+The patch was written from the new netlist. For each register whose next state the
+change alters, the nets of release 1.4's netlist that carry the old terms were traced,
+and the new terms were joined to them. A spare can stand in for a simpler gate: an AOI22
+serves as a NAND2 or a NOR2, an OAI21 as a NAND2 (one input low) or a NOR2 (its ``B`` on
+the module's tie-high cell), and an AO22 as an AND2 or an OR2.
+
+.. list-table:: The change, gate by gate, on the layout of release 1.5
+   :header-rows: 1
+   :widths: 22 10 18 50
+
+   * - Net
+     - Function
+     - Spare
+     - Joins
+   * - ``eco_hold_n``
+     - register
+     - ``spare_41_flop_9``
+     - HOLD (its ``QN``), on the register tree of ``clk``; scan chain 0 between
+       ``serve_index[2]`` and ``serve_index[0]``, ``SE`` on ``scan_en``
+   * - ``eco_index_upper``, ``eco_index_lower``
+     - NOR2
+     - ``spare_38_nor_3``, ``spare_38_aoi_4``
+     - ``serve_index`` bits 3 and 2, and 1 low with 0 high
+   * - ``eco_index_13_n``
+     - NAND2
+     - ``spare_38_nand_2``
+     - Index 13 (complement)
+   * - ``eco_serve_write_n``, ``eco_hold_write``, ``eco_hold_write_n``
+     - NAND2, NOR2, INV
+     - ``spare_38_oai_5``, ``spare_39_nor_3``, ``spare_39_inv_0``
+     - A write serve of index 13
+   * - ``eco_hold_next_n``, ``eco_hold_d``
+     - AO22, NOR2
+     - ``spare_38_ao_7``, ``spare_41_nor_3``
+     - HOLD's next state: the written bit or the held one, cleared by the core reset
+   * - ``eco_read_bit0``
+     - OAI21
+     - ``spare_41_oai_5``
+     - Bit 0 of the read snapshot: the old select or index 13 with hold
+   * - ``eco_address_low``, ``eco_address_low_n``, ``eco_address_high_n``, ``eco_address_13``
+     - NOR2, NAND2, NAND2, NOR2
+     - ``spare_41_aoi_4``, ``spare_41_nand_2``, ``spare_39_nand_2``, ``spare_39_aoi_4``
+     - Offset 0x034 on ``paddr[11:2]``
+   * - ``eco_mapped``, ``eco_unmapped``
+     - INV, NOR2
+     - ``spare_41_inv_0``, ``spare_39_oai_5``
+     - The APB side's unmapped term, cleared at 0x034 (its three loads)
+   * - ``eco_core_access``, ``eco_core_access_n``
+     - INV, NOR2
+     - ``spare_38_inv_0``, ``spare_34_nor_3``
+     - The refusal of a core access, cleared at 0x034 (its two loads)
+   * - ``eco_hold_far_n``, ``eco_hold``
+     - BUF, INV
+     - ``spare_41_buf_8``, ``spare_12_inv_0``
+     - Hold's complement to the south edge, about 170 um, and hold itself there
+   * - ``eco_empty_or_hold``, ``eco_filled_or_hold``
+     - NAND2, NAND2
+     - ``spare_13_nand_2``, ``spare_05_nand_2``
+     - The queue-empty pins of the pop and the enqueue
+   * - ``eco_output_load``
+     - AND2
+     - ``spare_11_ao_7``
+     - The output register's load enable (both halves)
+   * - ``eco_output_free``, ``eco_output_kept_or_open``, ``eco_valid_next``
+     - INV, NAND2, AND2
+     - ``spare_12_inv_1``, ``spare_12_nand_2``, ``spare_12_ao_7``
+     - ``dl_valid``'s next state
+   * - ``eco_output_shut_n``, ``eco_credits_low``
+     - OR2, AND2
+     - ``spare_18_ao_7``, ``spare_05_ao_7``
+     - The event port's bound of ten, nine while hold keeps the output register empty
+
+The change takes 30 spares: 27 gates, one flip-flop and the tie-high cells of
+``spare_18`` and ``spare_39``. It moves 107 pins and touches 66 nets, 30 of them new.
+The map of taken spares is written beside the stage's database, ``make check-spares``
+holds each of them to the plan and to a net and every other spare to its tie-low net, and
+the hand-off's spare map marks them as no longer free.
+
+It differs from the plan on paper above in five ways. HOLD needs one new register, not
+three: its bit and index already cross in ``held_data[0]`` and ``held_index`` and arrive as
+``serve_data[0]`` and ``serve_index``, so no ``pclk`` register and no new crossing entry are
+needed. The register loads through its ``D`` pin, by an AO22 select and a NOR2 with the
+core reset, and not through its scan mux, since it joins scan chain 0 by metal and keeps
+``SE`` and ``SI`` for the chain. The event port's change clears one term of the credit bound
+rather than the whole of ``ev_ready``, since HOLD lowers the bound and does not stop
+intake. The decode change joins every register that the two decode nets reach
+(``pslverr``, ``pready``, ``prdata``, ``request`` and the held fields), not ``pslverr``
+alone. Last, the delta queue needed gates that the plan did not foresee. They take hold
+on the queue-empty pins of the pop and the enqueue and not on the pins that carry
+``dl_ready``'s path to the fill count. A first version put an inverter and a NAND2 on that
+path, and the flow's worst setup slack fell from 56.7 to 17.8 ps.
+
+The paths that the change made were timed by ``make eco-paths`` on sign-off's extraction,
+the worst setup at SS and the worst hold at FF through each net of the change. Grouped by
+what they reach, beside ``make spare-paths``'s estimate of release 1.4 where it made one:
+
+.. list-table:: Slack of the change's paths on the layout of release 1.5 (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Estimate, setup
+     - Setup at SS
+     - Hold at FF
+   * - HOLD's next state (``spare_41_flop_9``, ``D``)
+     - 493.9 (a new register beside ``serve_data[1]``)
+     - 403.7
+     - 49.5
+   * - Read bit 0 (``u_regs.read_data[0]``)
+     - none
+     - 275.0
+     - 47.1
+   * - APB decode (``pslverr``, ``prdata``, ``request``, held fields)
+     - 5,068.3 (``pslverr``)
+     - 4,861.0
+     - 68.3
+   * - Event port (``ev_ready``)
+     - 207.2
+     - 166.9
+     - 119.5
+   * - Pop and enqueue (``fill``, pointers)
+     - none
+     - 196.9
+     - 95.4
+   * - Output register's load enable (``output_word``)
+     - none
+     - 205.1
+     - 140.9
+   * - ``dl_valid``'s next state
+     - none
+     - 114.9
+     - 69.5
+   * - Scan link (``serve_index[0]``, ``SI``)
+     - none
+     - not a setup path in ``func``
+     - 18.2
+
+Every one is well clear of the block's worst paths (setup +65.5 ps at SS, hold +5.7 ps at
+FF, sign-off). The event port's path lies 40 ps under the estimate, since hold's
+complement crosses the die on a 170 um wire before the last two gates, where the estimate
+joined a term from the next module.
+
+Spares farther than the plan's 24 um were taken where the near modules' cells of a kind
+were used up: ``eco_core_access_n`` lies 39.6 um from its anchor, on a path of the 10 ns
+``pclk``. After the change, every core flip-flop is still within 20 um of a module centre
+(19.3 um at most), and the free spares of each kind reach every core flip-flop within:
+
+.. list-table:: Reach of the free spares after the change (``make check-spares``)
+   :header-rows: 1
+
+   * - Cell
+     - Modules with one free
+     - Farthest flip-flop
+   * - ``INVx2``
+     - 41
+     - 20.5 um
+   * - ``NAND2x1``
+     - 36
+     - 54.8 um
+   * - ``NOR2x1``
+     - 38
+     - 75.0 um
+   * - ``AOI22x1``, ``OAI21x1``
+     - 39
+     - 54.8 um
+   * - ``XOR2x1``, ``SDFHx1``, ``TIELOx1``
+     - 42
+     - 19.3 um
+   * - ``AO22x1``
+     - 37
+     - 29.0 um
+   * - ``BUFx4``
+     - 41
+     - 22.8 um
+   * - ``TIEHIx1``
+     - 40
+     - 21.7 um
+
+The NAND2 and NOR2 kinds are thin in the north-east corner, where the APB side and the
+registers took eleven of them; a later change there would have to reach further.
+
+Masks
+^^^^^
+
+The change alters M1 to M6 and V1 to V5, eleven masks, and sign-off's ``[frozen]`` holds
+V0, V6 to V9, M7 to M9 and Pad to release 1.4's final DEF, beside the base layers, the
+pins, the pin order and the outline. The new nets are guided to M2 to M5, and the router
+keeps them there. M1 and V1 change at every joined pin, since a pin is reached on M1
+through V1. M6 and V5 change because three nets that the change joins ran partly on M6
+in release 1.4 and are routed again below it: the queue-empty flag and its complement,
+whose pins the pop and enqueue gates take, and ``dl_valid``'s branch to the queue, which
+the event port's OR2 joins. Holding M6 as well would have meant taking hold on the other
+pins of the pop and enqueue, on ``dl_ready``'s path (17.8 ps, above). The router is given the block's whole range, M2 to
+M7, since with M5 as its top it routes again every net that has wire above it (3,461
+nets in a trial).
+
 RTL freeze
 ----------
 
@@ -768,6 +975,16 @@ layout (run r05) found no fault that needs an RTL change: its two open items
 were the counting of the banks' power, since mended in the limits, and the spacing
 of wires at the banks' pins, which the banks' own LEF sets. From here on an RTL change needs a reason from a report, a review or a
 failing test, and coverage runs in CI.
+
+Release 1.5 changes the RTL for a new requirement, not for a fault: the HOLD register,
+which the feed publisher sets to stop one slice's deltas while the link behind it
+restarts, with the book kept whole. It is a register of its own and not a CONTROL bit,
+since software may write ones to CONTROL's other bits (Interface specification, Holding
+the output). Its units are the register block (the register and its read), the APB side
+(offset 0x034), the egress (the output register closed under hold) and the event port
+(eleven places while hold keeps the output register empty). The change is made in metal
+on release 1.4's layout (Spare cells, HOLD in metal), so the outline and every base layer
+stay as frozen.
 
 The outline is fixed with the freeze. The frozen netlist has 22,322 cells,
 whose area with every flip-flop counted as its scan twin is 4,232 um2, and the
