@@ -8,11 +8,11 @@ mbp_slice,core_area_um2,27209.8
 mbp_slice,die_area_um2,28695.3
 mbp_slice,excepted_endpoints,176
 mbp_slice,exceptions,18
-mbp_slice,hold_slack_ns,0.00598
+mbp_slice,hold_slack_ns,0.005908
 mbp_slice,max_delays_ns,2.8
 mbp_slice,period_ns,0.8
-mbp_slice,power_mw,58.0239
-mbp_slice,setup_slack_ns,0.065481
-mbp_slice,synth_cells,22550
-mbp_slice,timed_endpoints,32770
-mbp_slice,wire_length_um,302306
+mbp_slice,power_mw,58.0273
+mbp_slice,setup_slack_ns,0.065476
+mbp_slice,synth_cells,22511
+mbp_slice,timed_endpoints,32774
+mbp_slice,wire_length_um,303270
