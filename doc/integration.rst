@@ -5,7 +5,9 @@ Integration notes
 copies are placed, each fed by its own matching core on the south side and draining into
 the feed publisher next to it. These notes give what the chip's top level must provide
 and what it receives. Figures are from the routed layout of releases 1.0, 1.1 and 1.2
-(Runs, r11, r13 and r14), which is that of run r08.
+(Runs, r11, r13 and r14), which is that of run r08, except in the sections on views, scan
+and spare cells, which follow release 1.5 (Runs, r19). Software sees release 1.5's HOLD
+register at offset 0x034 (Interface specification, Registers).
 
 Views
 -----

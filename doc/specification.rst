@@ -1013,15 +1013,18 @@ The starting utilization is then 51.7%.
 Sign-off state
 --------------
 
-The design in this specification is release 1.3 (commit 8babea0, Runs r17), with the
-power change of Bank clocking. Its whole sign-off ends in SIGNOFF OPEN, not SIGNOFF PASS:
+The design in this specification is release 1.5 (commit 183b8fe, Runs r19): release
+1.3's design with the spare cells of release 1.4 and the HOLD register of release 1.5,
+made in metal on release 1.4's layout. Its whole sign-off ends in SIGNOFF OPEN, not
+SIGNOFF PASS, as that of release 1.3 (Runs r17) did:
 every check passes but ``drc``, whose one failing rule, M4.S.2, counts the 24 nm gap that
 the bank's own LEF draws between every fourth signal pin and the end of the bank's M4
 supply strip. That row of the pending list starts with 'tool:', and the project's marker
 check (``make drc-pins``), which stands in for it, passes. The release run fails on the
 same row, so the block is not signed off. The peak power on the workload's sustained
-window is 57.4 mW, 11.4% under release 1.2's 64.8 mW, short of the 15% that the release
-asked, and that target stays open in the pending list with its reason.
+window was 57.4 mW in release 1.3, 11.4% under release 1.2's 64.8 mW, short of the 15%
+that release asked, and that target stays open in the pending list with its reason;
+release 1.5 draws 58.0 mW.
 
 Releases 1.0 to 1.2 (commits 3c12cdc, a16e3d1 and c5456f2, Runs r11, r13 and r14) built
 one earlier routed database, with every bank clocked on every edge, and ended in the same

@@ -232,6 +232,17 @@ the standard cell area without fill, taps and banks.
      - 4,689.6
      - 509
      - ``r18_release_1_4.rst``
+   * - r19
+     - clean checkout of 183b8fe (release 1.5): HOLD as a metal-only change of release 1.4's layout
+     - whole sign-off, release
+     - +65.5
+     - 0
+     - +5.9
+     - none (incremental)
+     - 0 (deck: 204)
+     - 4,689.6
+     - 509
+     - ``r19_release_1_5.rst``
 
 Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of

@@ -11,54 +11,61 @@ flat ASAP7 block, with APB registers on a 100 MHz clock of their own.
 <img src="doc/layout.png" alt="Placed cells of mbp_slice by unit, with the banks numbered by level" width="560">
 
 Placed cells by unit, the 14 banks numbered by level and the 42 spare modules as crosses,
-from the layout of release 1.4, commit 497470c (`make picture`).
+orange where release 1.5's change took spares, from the layout of release 1.5, commit
+183b8fe (`make picture`).
 
-The block is **not signed off**. Release 1.4 (commit 497470c, run r18, under
-[Releases](#releases)) adds spare cells for metal-only fixes on release 1.3's design and
-ends in the same SIGNOFF OPEN. Release 1.3 is commit 8babea0: the RTL changed after
-its freeze, for power, because release 1.2's sign-off power report put 49.3 of its
-63.1 mW in the banks, every bank clocked on every edge and written on every event. Each
-bank now has a clock gate of its own and is clocked only when it reads or writes, an
-event writes only the levels it may change, and the flow clocks the event register ahead
-of the register tree. Its whole sign-off run, r17, passes every check but one: `drc`
-fails rule M4.S.2 at the banks' own pins, which the project takes as a fault of the
-sign-off command and lists with its reason under [Open items](#open-items); so the
-verdict is SIGNOFF OPEN, and the release run is SIGNOFF FAIL (see [Releases](#releases)).
-The peak power misses the release's 15% target (11.4%), which stays open.
+The block is **not signed off**. Release 1.5 (commit 183b8fe, run r19, under
+[Releases](#releases)) adds the HOLD register, which stops the delta output at a delta
+boundary while the feed publisher's link restarts (Interface, Holding the output), as a
+metal-only change of release 1.4's routed layout: the flow rebuilds release 1.4 from its
+own commit, and a scripted ECO stage takes 30 spare cells and rewires 107 pins in M1 to
+M6 and V1 to V5 alone. Sign-off proves the base layers, pins, pin order, outline and the
+masks V6 to V9 and M7 to M9 unchanged (`frozen`), and the patched netlist equal to the
+new RTL (`equiv`, `rtl`). Its whole sign-off run passes every check but one: `drc` fails
+rule M4.S.2 at the banks' own pins, which the project takes as a fault of the sign-off
+command and lists with its reason under [Open items](#open-items); so the verdict is
+SIGNOFF OPEN, and the release run is SIGNOFF FAIL. Release 1.4 (commit 497470c) added the
+spare cells, and release 1.3 (commit 8babea0) the per-bank clock gates for power; the
+peak power target of release 1.3 stays open.
 
 ## Targets and results
 
-Figures are from the whole sign-off run r17 ([record](runs/r17_release_1_3.rst)),
-`make signoff` on a clean checkout of commit 8babea0, except where a row names another
-source.
+Figures are from the whole sign-off run r19 ([record](runs/r19_release_1_5.rst)),
+`make signoff` on a clean checkout of commit 183b8fe, except where a row names another
+source. Release 1.4's figure (run r18, commit 497470c) stands in brackets where it
+differs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV; release 1.3 keeps at least +39 ps | setup +63.5 ps | sign-off r17, 8babea0, `func` at SS |
-| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r17, 8babea0 |
-| Hold | SS and FF; release 1.3 keeps at least +4.1 ps at FF | +6.2 ps (FF), +25.2 ps (SS) | sign-off r17, 8babea0 |
-| Scan shift | 100 MHz | setup +550 ps, hold +6.2 ps | sign-off r17, 8babea0, `shift` |
-| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r17, 8babea0, testbench workload run |
-| Event to first delta | at most 9 cycles | 7 cycles | sign-off r17, 8babea0, every run without back-pressure |
-| Cells | at most 45,000 | 22,492 logic cells, 25,918 placed | sign-off r17, 8babea0 |
-| SLVT share | at most 35% of cells | 6.4% of the final netlist | `make check-slvt`, r17, 8babea0 |
-| Outline | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2 | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7% | sign-off r17 and `make check-outline`, 8babea0 |
-| Port register skew | ASAP7: 5% or 30 ps | 26.5 ps (the event register, 25 ps ahead by design) | sign-off r17, 8babea0 |
-| Clock | tree built, slew at most 60 ps | 232 ps insertion at SS, 38.1 ps skew, 28.8 ps slew | sign-off r17, 8babea0 |
-| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.9 to 71.3 ps | `make check-clocks`, r17, 8babea0 |
-| Bank clock gates | every bank on a gate of its own, enable timed at SS and FF | 14 of 14; enable setup at least 309 ps (SS), hold at least 107 ps (FF) | `make check-clocks`, r17, 8babea0 |
-| Peak power, sustained window | 15% below release 1.2's 64.82 mW | **57.43 mW, 11.4% below**, open | sign-off r17, 8babea0; baseline r15 |
-| Idle power, with activity | at most 10 mW at TT | 3.08 mW | `make idle-power`, r17, 8babea0 |
-| Hold buffers on `ev_data` | at least halved from 338 | 109 | `make hold-buffers`, r17, 8babea0 |
-| Static drop, sign-off | 2.4% at the workload's power | 1.64% (VSS), 1.18% (VDD) at 57.4 mW | sign-off r17, 8babea0 |
-| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.05% (VSS), 1.47% (VDD) at 71.8 mW | `make ir`, r17, 8babea0 |
-| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r17, 8babea0 |
-| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (220 in 62 windows)**, the command's fault, open | sign-off r17 and `make drc-pins`, 8babea0 |
-| LVS | clean | pass | sign-off r17, 8babea0 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 (the locked bench alone binds at a release) | sign-off r17, 8babea0 |
-| Equivalence | placed and final netlist equal to the RTL | equivalent | sign-off r17 (equiv, rtl), 8babea0; `make equiv` in CI |
-| Hand-off views | committed views equal to the rebuilt ones | 6 of 6 equal | sign-off r17 (rebuilt), 8babea0 |
-| Liberty model against the block | own check, 2 ps, on sign-off's extraction | within 0.01 ps at SS and FF and 0.26 ps at TT, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make check-views`, r17, 8babea0 |
+| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV; release 1.5 keeps at least +39 ps | setup +65.5 ps | sign-off r19, 183b8fe, `func` at SS |
+| Flat timing across levels | every path, across levels | one level, so the block's own timing is the flat timing | sign-off r19, 183b8fe |
+| Hold | SS and FF; release 1.5 keeps at least +4.1 ps at FF | +5.9 ps (FF) [+6.0], +25.7 ps (SS) [+25.3] | sign-off r19, 183b8fe |
+| Paths of the change | every path through a net of the change | setup at least +114.9 ps (SS), hold at least +18.2 ps (FF) | `make eco-paths`, on the build of 183b8fe's flow |
+| Scan shift | 100 MHz | setup +549 ps, hold +5.9 ps | sign-off r19, 183b8fe, `shift` |
+| Full scan | every register in a chain | 9 chains, 7,580 flip-flops with HOLD in chain 0 (943) | `make scan-flush`, r19, 183b8fe |
+| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r19, 183b8fe, testbench workload run |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r19, 183b8fe, every run without back-pressure |
+| Cells | at most 45,000 | 22,453 logic cells [22,492], 26,437 placed | sign-off r19, 183b8fe |
+| SLVT share | at most 35% of cells | 8.4% of the final netlist | `make check-slvt`, r19, 183b8fe |
+| Outline, pins | rectangle 1.6:1, 52% at the start, die 28,690 to 28,700 um2; pin order as released | 214.272 x 133.920 um (28,695 um2), 1.6000:1, 51.7%; pins, pin order and outline unchanged from release 1.4 | sign-off r19 (`frozen`) and `make check-outline`, 183b8fe |
+| Metal-only change | base layers as release 1.4's, as few masks as the routing allows | base layers, pins, pin order, outline and V0, V6 to V9, M7 to M9, Pad unchanged; M1 to M6, V1 to V5 changed | sign-off r19 (`frozen`, 13 of 13), 183b8fe |
+| Equivalence | final netlist equal to the synthesized new RTL and to the RTL | equivalent | sign-off r19 (`equiv`, `rtl`), 183b8fe; `make equiv` in CI |
+| Port register skew | ASAP7: 5% or 30 ps | 29.1 ps (the event register, 25 ps ahead by design) | sign-off r19, 183b8fe |
+| Clock | tree built, slew at most 60 ps | 241 ps insertion at SS, 38.1 ps skew, 29.7 ps slew | sign-off r19, 183b8fe |
+| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 68.7 to 70.7 ps | `make check-clocks`, r19, 183b8fe |
+| Peak power, sustained window | at most release 1.4's 58.02 mW plus 0.3 mW | 58.03 mW | sign-off r19, 183b8fe |
+| Peak power against release 1.2 | 15% below 64.82 mW (release 1.3) | **10.5% below**, open | sign-off r19; baseline r15 |
+| Idle power, with activity | at most 10 mW at TT | 3.47 mW | `make idle-power`, r19, 183b8fe |
+| Static drop, sign-off | 2.4% at the workload's power | 1.55% (VSS), 1.15% (VDD) at 58.0 mW | sign-off r19, 183b8fe |
+| Static drop, own analysis | 3% at 1.25 times the workload's power | 1.94% (VSS), 1.43% (VDD) at 72.5 mW | `make ir`, r19, 183b8fe |
+| Routing | M1 to M7 signals, no marker | 0 router violations | sign-off r19, 183b8fe |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (204 in 62 windows)**, the command's fault, open | sign-off r19 and `make drc-pins`, 183b8fe |
+| LVS | clean | pass | sign-off r19, 183b8fe |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | sign-off r19, 183b8fe |
+| HOLD tests | each test fails on a broken copy | 6 of 6 runs pass; 4 of 4 broken copies fail | `make check-hold`, `make check-hold-rejects`, CI |
+| Spare cells | taken spares known, the rest free and in reach | 30 taken, 516 free, every core flip-flop within 19.3 um of a module | `make check-spares`, r19, 183b8fe |
+| Hand-off views | committed views equal to the rebuilt ones | 8 of 8 equal | sign-off r19 (rebuilt), 183b8fe |
+| Liberty model against the block | own check, 2 ps, on sign-off's extraction | within 0.01 ps at SS and TT and 0.25 ps at FF, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make check-views`, r19, 183b8fe |
 
 ## Power
 
@@ -72,14 +79,14 @@ with both clocks running, no event and no APB access (FIGUREs `idle_start_ns` to
 [run r16](runs/r16_power_recovery.rst), and release 1.3's figures are from
 [run r17](runs/r17_release_1_3.rst), commit 8babea0.
 
-| Figure | Release 1.2 (r15, c5456f2) | Release 1.3 (r17, 8babea0) | Target |
-|---|---|---|---|
-| Peak, sustained window | 64.82 mW (banks 49.40) | 57.43 mW (banks 41.85), 11.4% less | 15% less, 55.10 mW: **missed**, open |
-| Peak, whole workload run | 63.05 mW | not measured | |
-| Idle, with activity | 50.30 mW (banks 48.88) | 3.08 mW (banks 1.81, their leakage) | at most 10 mW |
-| Drop at 1.0 x peak, sign-off | VSS 1.81%, VDD 1.35% | VSS 1.64%, VDD 1.18% | 2.4% |
-| Drop at 1.25 x peak, `make ir` | VSS 2.26%, VDD 1.69% at 81.0 mW | VSS 2.05%, VDD 1.47% at 71.8 mW | 3% |
-| Hold buffers on `ev_data` | 338 of 578 | 109 of 465 | at most half |
+| Figure | Release 1.2 (r15, c5456f2) | Release 1.3 (r17, 8babea0) | Release 1.4 (r18, 497470c) | Release 1.5 (r19, 183b8fe) | Target |
+|---|---|---|---|---|---|
+| Peak, sustained window | 64.82 mW (banks 49.40) | 57.43 mW (banks 41.85), 11.4% less | 58.02 mW | 58.03 mW (banks 41.85) | 15% less than 1.2, 55.10 mW: **missed**, open; 1.5 at most 58.32 mW |
+| Peak, whole workload run | 63.05 mW | not measured | not measured | not measured | |
+| Idle, with activity | 50.30 mW (banks 48.88) | 3.08 mW (banks 1.81, their leakage) | 3.47 mW | 3.47 mW | at most 10 mW |
+| Drop at 1.0 x peak, sign-off | VSS 1.81%, VDD 1.35% | VSS 1.64%, VDD 1.18% | VSS 1.55%, VDD 1.15% | VSS 1.55%, VDD 1.15% | 2.4% |
+| Drop at 1.25 x peak, `make ir` | VSS 2.26%, VDD 1.69% at 81.0 mW | VSS 2.05%, VDD 1.47% at 71.8 mW | VSS 1.94%, VDD 1.43% at 72.5 mW | VSS 1.94%, VDD 1.43% at 72.5 mW | 3% |
+| Hold buffers on `ev_data` | 338 of 578 | 109 of 465 | 106 of 509 | 106 of 509 (no cell changed) | at most half |
 
 An event that writes every bank, an insert or a delete at level 0, still draws what every
 event drew in release 1.2, so a stream of them draws the baseline's 64.8 mW, and the grid
@@ -89,8 +96,9 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
 
 ## Open items
 
-- **Peak power target** (project row in the pending list): 57.43 mW on the window, 11.4%
-  below release 1.2's 64.82 mW against the 15% asked. Three attempts, each measured by
+- **Peak power target** (project row in the pending list): 57.43 mW on the window in
+  release 1.3, 11.4% below release 1.2's 64.82 mW against the 15% asked; release 1.4's
+  spare flip-flops and release 1.5's change bring it to 58.03 mW (10.5% below). Three attempts, each measured by
   sign-off on the window, leave it there ([run r16](runs/r16_power_recovery.rst)): the
   per-bank gates and write masks, the skipped reads and tighter masks, and cell power
   recovery with a leaner clock tree (not kept). What remains is the banks' reads and
@@ -124,16 +132,30 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   taken as fresh, a level taken as held) survived both benches in release 1.3; since
   release 1.4 the extra testbench's bank checks catch them (draws 2 and 3: 30 of 30). No output can show
   them, and the mutant check cannot prove them harmless with the banks cut out.
+- **Metal-only change**: sign-off's `[frozen]` key `layers` names the masks that must
+  stay unchanged (each listed layer is an item that fails on any change), so the
+  configuration lists the held masks (V0, V6 to V9, M7 to M9, Pad), and the masks that
+  the change alters, M1 to M6 and V1 to V5, are named in the specification (Spare cells,
+  HOLD in metal) with the reason for each. M6 and V5 change because three nets that the
+  change joins had M6 wire; keeping them would have put the change on `dl_ready`'s path
+  (17.8 ps of setup slack in the flow). The flow fails on any router violation, but does
+  not compare each untouched net's wires with release 1.4's; sign-off counts 66 nets
+  routed again, the 66 that the change touched. The HOLD testbench gets no credit from
+  the mutant draw, whose only mutant in the changed lines the locked bench caught; its
+  four broken copies (`make check-hold-rejects`) stand in. After the change the NAND2
+  and NOR2 spares are thin in the north-east corner (the farthest core flip-flop from a
+  free NOR2 lies 75 um away), so a later change by the APB side must reach further.
 - **Weaknesses**: the middle event register, which copies the event register on the same
   edge, took 76 hold buffers when the event register moved ahead of the tree, and the
-  hold buffers into the row register move with each clock tree; hold at FF is +6.2 ps.
+  hold buffers into the row register move with each clock tree; hold at FF is +5.9 ps.
   The idle power comes from a run of the extra testbench, since the locked one has no
   idle stretch. Spreading the bank columns over the die was tried and rejected
   ([run r07](runs/r07_bank_columns_spread.rst)), so the east quarter still holds little
   logic.
 
-The RTL was frozen at commit cf1b106 and changed after it, in release 1.3 only, for the
-power above (specification, section RTL freeze). The outline stays fixed at a die of
+The RTL was frozen at commit cf1b106 and changed after it in release 1.3, for the power
+above, and in release 1.5, for the HOLD register, which is made in metal on release
+1.4's layout (specification, section RTL freeze). The outline stays fixed at a die of
 214.272 x 133.920 um and a core of 209.952 x 129.600 um.
 
 ## Releases
@@ -142,8 +164,32 @@ Each release is one commit, built by `make signoff` on a clean checkout with an 
 home folder, which rebuilds every result, writes the hand-off (`build/flow/handoff`,
 manifest naming the commit) and runs the sign-off command and the project's own checks;
 then `signoff run signoff/mbp_slice.toml --release` runs on that build. Releases 1.0 to
-1.2 hand off one routed database (`9_final.odb`, sha256 2e165c61...); release 1.3 has
-its own.
+1.2 hand off one routed database (`9_final.odb`, sha256 2e165c61...); releases 1.3 and
+1.4 have their own, and release 1.5 patches release 1.4's in metal. Release 1.4's commit
+stays buildable: release 1.5's flow builds it from that commit (`make base`) and holds
+its database to the recorded sha256 (420b333f...).
+
+### Release 1.5
+
+Commit 183b8fe ([record](runs/r19_release_1_5.rst)). It adds HOLD at offset 0x034
+(Interface, Registers and Holding the output): while set, no new delta starts, an offered
+delta stays until taken, and the event port counts the queue's eleven places while the
+output register is empty. The RTL change is made as a metal-only ECO of release 1.4's
+routed layout (specification, Spare cells, HOLD in metal): 27 spare gates, one spare
+flip-flop threaded into scan chain 0 and two tie-high cells, 107 pins, 66 nets routed
+again below M6. A second extra testbench (`tests/mbp_hold_tb.sv`) tests HOLD and fails on
+four broken copies. The change and its patch plan were reviewed once by reading before
+the first ECO run (design review, H1 to H11).
+
+| Run | Verdict |
+|---|---|
+| `make signoff` (r19) | SIGNOFF OPEN: 30 passed (the record among them); open: drc (the `tool:` row); every own check passes in the same run |
+| `--release` (r19) | SIGNOFF FAIL: 30 passed; failed: drc, since a release allows no open row |
+
+Figures of release 1.5 against 1.4: setup +65.5 ps (+65.5), hold +5.9 ps at FF (+6.0),
+peak on the window 58.03 mW (58.02, limit 58.32), idle 3.47 mW (3.47), drop 1.55% VSS at
+1.0 times and 1.94% at 1.25 times (the same), 26,437 placed cells (the same), logic cells
+22,453 (22,492), scan flip-flops 7,580 (7,579), M4.S.2 204 markers (204).
 
 ### Release 1.4
 
@@ -217,9 +263,9 @@ left out `ev_valid`'s worst rising setup path (10.5 ps short at SS) and was up t
 13.1 ps pessimistic at `psel` and `paddr`; the checks of release 1.1 fail those models
 at 363 points.
 
-What stays open in all four, and why: rule M4.S.2 at the banks' own pins, which the
+What stays open in every release, and why: rule M4.S.2 at the banks' own pins, which the
 project holds to be the sign-off command's fault (its own check `make drc-pins`
-passes). The hand-off goes to the top from release 1.3's routed database, and **the
+passes). The hand-off goes to the top from release 1.5's patched database, and **the
 block is not signed off**.
 
 ## Documents
@@ -244,8 +290,11 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: CI's checks, ending with a count of passed and failed steps |
-| `make place` | Synthesis, floorplan, power grid, scan and placement |
-| `make gds` | The whole flow to a merged GDS |
+| `make place` | Synthesis, and release 1.4's placed views from its own build (a fresh layout with `ECO_BASE_COMMIT=`) |
+| `make gds` | Release 1.4's layout from its commit, the metal-only ECO stage and the final views, to a merged GDS |
+| `make base`, `make metal_eco` | Release 1.4's routed database, held to its recorded sha256; the change of `eco/metal/` on it |
+| `make check-spares`, `make eco-paths` | Spares held to the plan and the map of taken ones, with the reach of the free ones; slack of every path through a net of the change |
+| `make check-hold` | The HOLD testbench on the RTL from three seeds; `-rejects` runs it on four broken copies |
 | `make signoff` | The flow from a clean checkout to GDS, drop maps and hand-off, then `signoff` and the project's own checks |
 | `make ir` | Static drop of both rails at 1.0 and 1.25 times the workload's power, with maps, from sign-off's power check |
 | `make handoff` | One folder from one routed database: GDS, netlist, LEF, Liberty at SS, TT and FF (setup, hold and clock to output measured on the block's timer), sign-off's SPEF, SDC by mode, pin order, bump map, drop maps and a manifest |
