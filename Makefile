@@ -180,10 +180,16 @@ $(ECO_BASE)/9_final.odb: $(HASH)/base
 $(ECO_BASE)/final.def $(ECO_BASE)/5_place.odb $(ECO_BASE)/5_place.def $(ECO_BASE)/5_place.v $(ECO_BASE)/spares.csv \
     $(ECO_BASE)/bumps.csv: $(ECO_BASE)/9_final.odb
 
-$(RESULTS)/5_place.odb $(RESULTS)/5_place.def $(RESULTS)/5_place.v $(RESULTS)/spares.csv $(RESULTS)/bumps.csv: \
-    $(RESULTS)/%: $(ECO_BASE)/%
+$(RESULTS)/spares.csv $(RESULTS)/bumps.csv: $(RESULTS)/%: $(ECO_BASE)/%
 	@mkdir -p $(RESULTS)
 	cp $< $@
+
+# The placed database comes with its DEF and netlist, which the checks on it read
+$(RESULTS)/5_place.odb: $(ECO_BASE)/9_final.odb
+	@mkdir -p $(RESULTS)
+	cp $(ECO_BASE)/5_place.def $(ECO_BASE)/5_place.v $(RESULTS)/
+	cp $(ECO_BASE)/5_place.odb $@
+$(RESULTS)/5_place.def $(RESULTS)/5_place.v: $(RESULTS)/5_place.odb ;
 
 # The base's bump map and placed views come along for the drop analysis and the checks,
 # and the synthesized new RTL for the equivalence checks
