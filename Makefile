@@ -184,8 +184,9 @@ $(RESULTS)/spares.csv $(RESULTS)/bumps.csv: $(RESULTS)/%: $(ECO_BASE)/%
 	@mkdir -p $(RESULTS)
 	cp $< $@
 
-# The placed database comes with its DEF and netlist, which the checks on it read
-$(RESULTS)/5_place.odb: $(ECO_BASE)/9_final.odb
+# The placed database comes with its DEF and netlist, which the checks on it read, and
+# after the synthesized new RTL, which the outline check counts
+$(RESULTS)/5_place.odb: $(ECO_BASE)/9_final.odb $(RESULTS)/1_synth.v
 	@mkdir -p $(RESULTS)
 	cp $(ECO_BASE)/5_place.def $(ECO_BASE)/5_place.v $(RESULTS)/
 	cp $(ECO_BASE)/5_place.odb $@
