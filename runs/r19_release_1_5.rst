@@ -162,6 +162,18 @@ review, B1); the RTL now keeps its place. Mutants: 30 of 30 and 20 of 20; the on
 the changed lines was caught by the locked bench. ``make check-spares-rejects`` rejects
 five bad inputs, the fifth a taken spare cut off its net.
 
+Continuous integration
+----------------------
+
+CI on a clean clone of the record commit (490ec01, which adds documents alone to
+183b8fe) with an empty home folder failed four steps, ``check-floorplan``,
+``check-outline`` and their bad-input steps: in the metal-only flow ``make place`` copied
+release 1.4's placed database but neither its DEF nor the synthesized new RTL that those
+checks read, which the whole ``make signoff`` had built through the ECO stage's
+prerequisites. Two Makefile commits after the release mend that (8392588 and the one
+after it); they change no rule that builds the layout, and the database stays
+6dec4e0a.... CI on a clean clone of e70f4b3 with an empty home folder then passed: 28 passed, 0 failed, in 12 minutes.
+
 Not run
 -------
 

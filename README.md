@@ -179,7 +179,10 @@ routed layout (specification, Spare cells, HOLD in metal): 27 spare gates, one s
 flip-flop threaded into scan chain 0 and two tie-high cells, 107 pins, 66 nets routed
 again below M6. A second extra testbench (`tests/mbp_hold_tb.sv`) tests HOLD and fails on
 four broken copies. The change and its patch plan were reviewed once by reading before
-the first ECO run (design review, H1 to H11).
+the first ECO run (design review, H1 to H11). CI failed four steps on the release commit,
+since `make place` did not bring the placed DEF and the new synthesis in the metal-only
+flow; two Makefile commits after it (8392588, e70f4b3) mend that without changing the
+layout, and CI on e70f4b3 passes 28 of 28 steps.
 
 | Run | Verdict |
 |---|---|
