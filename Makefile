@@ -1,6 +1,33 @@
 # mbp_slice: synthesis and the physical flow, stage by stage. A stage runs again only when
 # the content of one of its inputs has changed, not its date.
 
+# Speed grade: 1g25, the 1.25 GHz grade of release 1.5 (the default), or 1g4, the 1.4 GHz
+# grade, laid out afresh from the same RTL in a build folder of its own, with its own
+# constraints, grade settings (FLOW_GRADE_TCL, read after flow/settings.tcl), sign-off
+# configuration and views
+GRADE ?= 1g25
+FLOW_GRADE_TCL :=
+SIGNOFF_DEFINES :=
+ifeq ($(GRADE),1g4)
+DESIGN ?= signoff/mbp_slice_1g4.json
+HOLD_CONFIG ?= signoff/mbp_slice_1g4.common.toml
+FLOW_BUILD ?= build/flow_1g4
+SIGNOFF_CONFIG ?= signoff/mbp_slice_1g4.toml
+IDLE_CONFIG ?= signoff/mbp_slice_1g4_idle.toml
+ECO_BASE_COMMIT ?=
+SDC_FUNC ?= constraints/func_1g4.sdc
+SDC_SHIFT ?= constraints/shift_1g4.sdc
+VIEWS_DIR ?= views/1g4
+CHECKS_BUILD ?= build/checks_1g4
+FLOW_GRADE_TCL := flow/grade_1g4.tcl
+# The 1.25 GHz grade's final layout, whose pins, pin order and outline the grade keeps
+GRADE_REF_BUILD ?= build/flow
+SIGNOFF_DEFINES := -D ref=$(GRADE_REF_BUILD)
+else ifneq ($(GRADE),1g25)
+$(error GRADE is 1g25 or 1g4, not $(GRADE))
+endif
+export FLOW_GRADE_TCL
+
 DESIGN ?= design.json
 DEPTH ?= 14
 FLOW_BUILD ?= build/flow
@@ -47,8 +74,8 @@ EQUIV_NETLIST := $(RESULTS)/final.v
 endif
 include tools/tools.mk
 
-SDC_FUNC := constraints/func.sdc
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/verify.tcl flow/bank_clock.tcl $(PNR_HOOKS) $(SDC_FUNC)
+SDC_FUNC ?= constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/verify.tcl flow/bank_clock.tcl $(PNR_HOOKS) $(SDC_FUNC) $(FLOW_GRADE_TCL)
 
 export PLATFORM_DIR
 
@@ -213,6 +240,23 @@ $(RESULTS)/9_final.odb: $(HASH)/final
 base: $(ECO_BASE)/9_final.odb
 metal_eco: $(RESULTS)/8_metal_eco.odb
 
+# Sign-off's count of added cells on two small cases of release 1.4's final DEF, each in a
+# build folder of its own: one new net on an unused tie-high cell's output, which adds no
+# cell, and one comment line (specification, Spare cells)
+FROZEN_CASES = $(FLOW_BUILD)/frozen_cases
+frozen-count-cases: $(ECO_BASE)/9_final.odb $(RESULTS)/1_synth.v $(RESULTS)/final.gds
+	@for case in tie_connected comment; do \
+	    dir=$(FROZEN_CASES)/$$case; rm -rf $$dir && mkdir -p $$dir/base/flow || exit 1; \
+	    cp $(ECO_BASE)/final.def $$dir/base/flow/final.def && cp $(RESULTS)/1_synth.v $(RESULTS)/final.gds $$dir/ || exit 1; \
+	    changed=$$(python3 tests/cases/frozen_count_case.py $$case $(ECO_BASE)/final.def $$dir/final.def) || exit 1; \
+	    signoff run $(SIGNOFF_CONFIG) --only frozen -D build=$$dir -j 4 --out $$dir/run > $$dir/run.log 2>&1; \
+	    grep -q '^PASS  frozen' $$dir/run.log || { tail -n 5 $$dir/run.log; echo "frozen-count-cases: frozen did not pass on $$case"; exit 1; }; \
+	    echo "frozen-count-cases: $$case ($$changed): $$(python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+	        print(", ".join(f"{k} {f[k]}" for k in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")))' $$dir/run/report.json)"; \
+	done
+
+.PHONY: frozen-count-cases
+
 # The chains as the ECO stage traced them in the patched layout, with the spare flip-flops
 # that it took
 SCAN_FLUSH_REPORT := $(LOGS)/metal_eco.log
@@ -303,12 +347,12 @@ spare-paths: $(RESULTS)/9_final.odb
 
 # Idle power: sign-off's power check, in a configuration of its own, on the idle stretch of
 # the idle run (both clocks running, no event, no APB access), held to 10 mW at TT
-IDLE_CONFIG := signoff/mbp_slice_idle.toml
+IDLE_CONFIG ?= signoff/mbp_slice_idle.toml
 IDLE_RUN = $(FLOW_BUILD)/idle_power_run
 IDLE_LIMIT_MW := 10
 idle-power: $(RESULTS)/final.gds
 	@mkdir -p $(LOGS)
-	@signoff run $(IDLE_CONFIG) -D build=$(FLOW_BUILD) --only power --out $(IDLE_RUN) > $(LOGS)/idle_power.log 2>&1; \
+	@signoff run $(IDLE_CONFIG) -D build=$(FLOW_BUILD) $(SIGNOFF_DEFINES) --only power --out $(IDLE_RUN) > $(LOGS)/idle_power.log 2>&1; \
 	    grep -E '^(PASS|FAIL|ERROR)|note: activity' $(LOGS)/idle_power.log; \
 	    python3 checks/power_limit.py $(IDLE_RUN)/report.json $(IDLE_LIMIT_MW)
 
@@ -322,7 +366,7 @@ hold-buffers: $(RESULTS)/9_final.odb
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_IR_DIR ?= $(FLOW_BUILD)/ir
-SDC_SHIFT := constraints/shift.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 HANDOFF_RUN = HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) FLOW_TOP=$(TOP) $(PNR_RUN) flow/handoff.tcl
 
 # The models' constraints: the functional mode without its driving cells
@@ -337,7 +381,7 @@ SIGNOFF_RC_JOBS ?= 3
 $(SIGNOFF_RC)/SS.spef: $(RESULTS)/9_final.odb
 	@mkdir -p $(LOGS)
 	@echo "parasitics: sign-off's extraction, log in $(LOGS)/parasitics.log"
-	@rm -f $@; if ! signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --only parasitics --out $(SIGNOFF_RC_RUN) \
+	@rm -f $@; if ! signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) $(SIGNOFF_DEFINES) --only parasitics --out $(SIGNOFF_RC_RUN) \
 	    -j $(SIGNOFF_RC_JOBS) > $(LOGS)/parasitics.log 2>&1 || ! grep -q '^PASS  parasitics' $(LOGS)/parasitics.log; then \
 	    tail -n 20 $(LOGS)/parasitics.log; echo "parasitics: the extraction failed"; exit 1; fi
 	@for corner in $(HANDOFF_CORNERS); do test -s $(SIGNOFF_RC)/$$corner.spef || \
@@ -434,9 +478,9 @@ views:
 	    grep -qxF "$$(cd $(HANDOFF) && sha256sum $$view)" $(HANDOFF)/manifest.txt || \
 	        { echo "views: $$view differs from the manifest of $(HANDOFF)"; exit 1; }; \
 	done
-	@mkdir -p views
-	@for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
-	@echo "views: $(VIEWS) copied from $(HANDOFF)"
+	@mkdir -p $(VIEWS_DIR)
+	@for view in $(VIEWS); do cp $(HANDOFF)/$$view $(VIEWS_DIR)/$$view; done
+	@echo "views: $(VIEWS) copied from $(HANDOFF) to $(VIEWS_DIR)"
 
 # The committed views held to the routed block: LEF, pin order and bump map against the
 # DEF, and each corner's Liberty model against the timer
@@ -496,7 +540,7 @@ picture: $(RESULTS)/5_place.odb
 	FLOW_TOP=$(TOP) PICTURE_DEF=$(LAST_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER_RUN) flow/picture.tcl
 
 early: $(RESULTS)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --early $(RESULTS)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) $(SIGNOFF_DEFINES) --early $(RESULTS)/5_place.def
 
 # The whole sign-off of the final layout, and the project's own checks beside it
 SIGNOFF_OUT ?= build/signoff/$(notdir $(FLOW_BUILD))
@@ -504,14 +548,15 @@ SIGNOFF_JOBS ?= 8
 # The drop maps, sign-off's extraction and the hand-off come first, since sign-off proves
 # the committed views equal to the ones just built. The Liberty check runs beside the
 # sign-off command, and the marker check reads its drc report. Every check runs even when an earlier one fails.
-OWN_CHECKS := check-slvt check-outline check-clocks check-spares idle-power xcheck check-assertions scan-flush drc-pins
-signoff: $(RESULTS)/final.gds
+OWN_CHECKS := check-slvt check-outline check-clocks check-spares idle-power xcheck check-assertions scan-flush drc-pins \
+    $(if $(filter 1g4,$(GRADE)),check-grade-match)
+signoff: $(RESULTS)/final.gds $(if $(filter 1g4,$(GRADE)),grade-ref)
 	$(MAKE) -j 2 ir $(SIGNOFF_RC)/SS.spef
 	$(MAKE) handoff
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	$(MAKE) check-views > $(LOGS)/check_views.log 2>&1 & views=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	wait $$views || failed="$$failed check-views"; \
 	grep -E '^(FAIL|check-views)' $(LOGS)/check_views.log; \
@@ -532,3 +577,69 @@ clean:
 include checks/checks.mk
 include checks/assertions.mk
 include checks/hold.mk
+
+# The 1.4 GHz grade against the 1.25 GHz grade where it must drop into the same place: its
+# LEF against release 1.5's in size and pins, its bump map against that grade's committed
+# one, and its grid against that grade's final layout, supply wire by supply wire. The LEF
+# and bump map are the hand-off's, or those of GRADE_MATCH_VIEWS (CI gives the committed ones).
+GRADE_MATCH = $(FLOW_BUILD)/grade_match
+GRADE_MATCH_VIEWS ?= $(HANDOFF)
+grade_match = python3 checks/grade_match.py $(1) views/mbp_slice.lef $(2) views/mbp_slice_bumps.csv $(3) $(GRADE_REF_BUILD)/final.def
+check-grade-match: $(RESULTS)/9_final.odb grade-ref
+	@test "$(GRADE)" = 1g4 || { echo "check-grade-match: a check of GRADE=1g4"; exit 1; }
+	@test -f $(GRADE_MATCH_VIEWS)/$(TOP).lef || { echo "check-grade-match: no $(GRADE_MATCH_VIEWS)/$(TOP).lef; run make GRADE=1g4 handoff first"; exit 1; }
+	@$(call grade_match,$(GRADE_MATCH_VIEWS)/$(TOP).lef,$(GRADE_MATCH_VIEWS)/$(TOP)_bumps.csv,$(RESULTS)/final.def)
+
+# Bad inputs, each of which must fail at its own item: a LEF pin moved one track, a bump
+# moved a micron and a supply stripe moved a micron
+check-grade-match-rejects: $(RESULTS)/9_final.odb grade-ref
+	@test -f $(GRADE_MATCH_VIEWS)/$(TOP).lef || { echo "check-grade-match-rejects: no $(GRADE_MATCH_VIEWS)/$(TOP).lef; run make GRADE=1g4 handoff first"; exit 1; }
+	@rm -rf $(GRADE_MATCH) && mkdir -p $(GRADE_MATCH)
+	@for case in moved_pin:lef:$(TOP).lef moved_bump:bumps:$(TOP)_bumps.csv moved_strap:grid:final.def; do \
+	    name=$${case%%:*}; item=$$(echo $$case | cut -d: -f2); file=$${case##*:}; \
+	    lef=$(GRADE_MATCH_VIEWS)/$(TOP).lef; bumps=$(GRADE_MATCH_VIEWS)/$(TOP)_bumps.csv; def=$(RESULTS)/final.def; \
+	    case $$item in lef) source=$$lef; lef=$(GRADE_MATCH)/$$file;; bumps) source=$$bumps; bumps=$(GRADE_MATCH)/$$file;; \
+	        grid) source=$$def; def=$(GRADE_MATCH)/$$file;; esac; \
+	    changed=$$(python3 tests/cases/grade_match_bad.py $$name $$source $(GRADE_MATCH)/$$file) || exit 1; \
+	    echo "check-grade-match-rejects: $$name, $$changed"; \
+	    if $(call grade_match,$$lef,$$bumps,$$def) > $(GRADE_MATCH)/$$name.log; then \
+	        echo "check-grade-match-rejects: the check passed the $$name case"; exit 1; fi; \
+	    grep '^FAIL' $(GRADE_MATCH)/$$name.log; \
+	    test "$$(grep -c '^FAIL' $(GRADE_MATCH)/$$name.log)" = 1 && grep -q "^FAIL grade_$$item:" $(GRADE_MATCH)/$$name.log || \
+	        { echo "check-grade-match-rejects: the $$name case failed, but not at grade_$$item alone"; exit 1; }; \
+	    rm $(GRADE_MATCH)/$$file; \
+	done
+	@echo "check-grade-match-rejects: the check rejected all three bad inputs"
+
+# The 1.25 GHz grade's final layout in its own build folder, built by its own make, which
+# the grade's [frozen] and grid compare read
+grade-ref:
+	@test "$(GRADE)" = 1g4 || { echo "grade-ref: a target of GRADE=1g4"; exit 1; }
+	@mkdir -p $(LOGS)
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory GRADE=1g25 FLOW_BUILD=$(GRADE_REF_BUILD) \
+	    $(GRADE_REF_BUILD)/9_final.odb > $(LOGS)/grade_ref.log 2>&1 || { tail -n 20 $(LOGS)/grade_ref.log; exit 1; }
+	@test -s $(GRADE_REF_BUILD)/final.def || { echo "grade-ref: no $(GRADE_REF_BUILD)/final.def"; exit 1; }
+
+.PHONY: check-grade-match check-grade-match-rejects grade-ref
+
+# Setup and hold slack by path class (checks/path_classes.tcl), each corner in a session of
+# its own: setup at SS, hold at SS and FF. PATH_STAGE=place reads the placed DEF with
+# placement estimates and ideal clocks; final reads the final DEF with sign-off's extraction
+# of each corner from PATH_SPEF_DIR (by default that of the parasitics run of make signoff).
+PATH_STAGE ?= final
+PATH_SPEF_DIR ?= $(SIGNOFF_RC)
+PATH_DIR = $(REPORTS)/path_classes_$(PATH_STAGE)
+path_final = $(filter-out place,$(PATH_STAGE))
+path-classes: $(if $(path_final),$(RESULTS)/9_final.odb,$(RESULTS)/5_place.odb)
+	@mkdir -p $(PATH_DIR)
+	@for run in SS:setup SS:hold FF:hold; do corner=$${run%%:*}; check=$${run##*:}; \
+	    spef=$(if $(path_final),$(PATH_SPEF_DIR)/$$corner.spef); \
+	    if [ -n "$$spef" ] && [ ! -s "$$spef" ]; then echo "path-classes: no $$spef; give PATH_SPEF_DIR"; exit 1; fi; \
+	    FLOW_TOP=$(TOP) CHECK_CORNER=$$corner CHECK_CHECK=$$check CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$$spef \
+	    CHECK_DEF=$(if $(path_final),$(RESULTS)/final.def,$(RESULTS)/5_place.def) CHECK_PROPAGATED=$(if $(path_final),1,0) \
+	    $(VIEWER_RUN) checks/path_classes.tcl > $(PATH_DIR)/$${corner}_$$check.log 2>&1 || \
+	    { tail -n 5 $(PATH_DIR)/$${corner}_$$check.log; exit 1; }; \
+	    sed -n '/^Path classes:/,$$p' $(PATH_DIR)/$${corner}_$$check.log; \
+	done
+
+.PHONY: path-classes

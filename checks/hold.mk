@@ -3,7 +3,7 @@
 # [[extra_bench]] entry in the sign-off configuration.
 
 HOLD_BUILD = $(CHECKS_BUILD)/hold
-HOLD_CONFIG := signoff/mbp_slice.common.toml
+HOLD_CONFIG ?= signoff/mbp_slice.common.toml
 HOLD_TOP := mbp_hold_tb
 HOLD_SEEDS ?= 1 2 3
 HOLD_TESTS ?= hold hold_room

@@ -140,3 +140,8 @@ set setup_margin 40
 
 # Routing and final
 set antenna_iterations 3
+
+# A speed grade's own settings, which make names in FLOW_GRADE_TCL, override the above
+if {[info exists ::env(FLOW_GRADE_TCL)] && $::env(FLOW_GRADE_TCL) ne ""} {
+    source $::env(FLOW_GRADE_TCL)
+}
