@@ -98,6 +98,21 @@ step spares make check-spares
 step spares_rejects make check-spares-rejects
 step scan_flush make scan-flush
 
+# The 1.4 GHz grade: the locked testbench at the grade's clock, the grade laid out afresh
+# from the same RTL, and the checks of its placed and final layout. The views compared with
+# the 1.25 GHz grade's are the committed ones, which sign-off proves equal to the built.
+step grade_function signoff run signoff/mbp_slice_1g4.toml --only lock,design,bench --out build/signoff/ci_function_1g4 -j 8
+step grade_flow make GRADE=1g4 gds
+step grade_floorplan make GRADE=1g4 check-floorplan
+step grade_outline make GRADE=1g4 check-outline
+step grade_slvt make GRADE=1g4 check-slvt
+step grade_path_classes make GRADE=1g4 PATH_STAGE=place path-classes
+step grade_equivalence make GRADE=1g4 equiv
+step grade_spares make GRADE=1g4 check-spares
+step grade_scan_flush make GRADE=1g4 scan-flush
+step grade_match make GRADE=1g4 check-grade-match GRADE_MATCH_VIEWS=views/1g4
+step grade_match_rejects make GRADE=1g4 check-grade-match-rejects GRADE_MATCH_VIEWS=views/1g4
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
