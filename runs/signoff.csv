@@ -16,3 +16,20 @@ mbp_slice,setup_slack_ns,0.065476
 mbp_slice,synth_cells,22511
 mbp_slice,timed_endpoints,32774
 mbp_slice,wire_length_um,303270
+mbp_slice_1g4,bench_egress_gbps,224.09
+mbp_slice_1g4,bench_latency_cycles,7
+mbp_slice_1g4,bench_window_end_ns,4827.7
+mbp_slice_1g4,bench_window_start_ns,1258.4
+mbp_slice_1g4,cell_area_um2,4854.63
+mbp_slice_1g4,core_area_um2,27209.8
+mbp_slice_1g4,die_area_um2,28695.3
+mbp_slice_1g4,excepted_endpoints,176
+mbp_slice_1g4,exceptions,18
+mbp_slice_1g4,hold_slack_ns,0.008703
+mbp_slice_1g4,max_delays_ns,2.714
+mbp_slice_1g4,period_ns,0.714
+mbp_slice_1g4,power_mw,65.4692
+mbp_slice_1g4,setup_slack_ns,0.072928
+mbp_slice_1g4,synth_cells,22795
+mbp_slice_1g4,timed_endpoints,32774
+mbp_slice_1g4,wire_length_um,307684
