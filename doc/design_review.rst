@@ -399,8 +399,117 @@ HOLD testbench, which was written from the interface text by another author.
      - As H7: the RTL keeps the twelfth place while the offered delta waits.
      - ``+test=hold_room``, ``make check-hold``
 
+The closure plan of the 1.4 GHz grade, with the baseline run's placed, routed and signed-off
+results, was reviewed once by reading, independently of its author, before the first
+routed run of the plan's changes; the baseline itself had been carried to routing in
+the same run as its placement. Its rows are G1 to G14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade's constraints might not follow its limits: periods, the port budgets in
+       ``func`` and ``shift``, the uncertainties, and the one-period bounds on ``rst_n``
+       and the crossing.
+     - remark
+     - None needed: they match (0.714 ns, 286 and 321 ps in both modes, 25 and 10 ps, 714
+       ps).
+     - ``sdc``, ``constrained``
+   * - G2
+     - The flow's bound on the event register's advance (15 to 36 ps) lies above the
+       grade's 35.7 ps port register skew limit, and it judges the mean of the word at SS
+       while sign-off judges the earliest register at every corner, so a layout at the
+       bound passes the flow and fails ``clocks``.
+     - major
+     - The grade bounds the mean at 31 ps, 3 ps more than the word's spread under the
+       limit. The check still judges the mean at SS.
+     - ``clocks`` (``port_skew/func/SS/clk`` 25.9 ps, at most 35.7)
+   * - G3
+     - Hold at FF (+5.8 ps in the baseline) lies under the flow's own 7 ps margin, with 289
+       endpoints under 10 ps, and a top that times the block flat reads hold 4 to 6 ps
+       worse.
+     - major
+     - The grade's hold margin is 10 ps: +8.7 ps at FF for 402 more cells, setup unchanged.
+       The ECO and final stages still read one SPEF for both corners.
+     - ``slack`` (hold +8.7 ps at FF), Runs, release 1.6
+   * - G4
+     - The banks' 70 ps clock advance might not fit the shorter period.
+     - remark
+     - None needed: at the bank pins setup is +163 ps at SS and hold +24 ps at FF, which
+       binds.
+     - ``make path-classes`` (``bank_write``)
+   * - G5
+     - The event register's advance moves hold slack from the event ports into the paths
+       from that register.
+     - remark
+     - Accepted: the ports need it at FF, and those paths keep +8.7 ps.
+     - ``make path-classes`` (``event_launch``)
+   * - G6
+     - The path classes put scan shift hops and scan ports into the functional classes,
+       hide the bank pins among the registers beside them, skip paths without a finite
+       slack silently, and read port paths about 1 ps apart from sign-off.
+     - minor
+     - Classes of their own for scan hops, bank pins and the event register's paths, a
+       count of paths without a finite slack, and sign-off's own slack quoted beside the
+       classes. The target is a report and fails only when it cannot run.
+     - ``make path-classes``
+   * - G7
+     - The grade's idle power and leakage had not been measured.
+     - blocker
+     - Measured on the released layout and held to 10 mW at TT.
+     - ``make GRADE=1g4 idle-power``
+   * - G8
+     - The drop was analysed only on the workload, whose VSS drop at the bank clock trunk
+       rose 19% for 14% more power; a stream that writes every bank draws more.
+     - minor
+     - None needed: the 1.25 times point (about 82 mW) covers such a stream (about 73 mW at
+       this clock) within 3%.
+     - ``make ir``, ``ir``
+   * - G9
+     - Under ``GRADE=1g4`` the assertion and HOLD benches still ran at 0.8 ns.
+     - minor
+     - The grade's design file and configuration give them 0.714 ns.
+     - ``make GRADE=1g4 check-assertions``, ``check-hold``
+   * - G10
+     - The flow's budget on the free ``scan_en`` (200 ps) was not scaled, so repair works
+       on enable paths that sign-off times only at 10 ns.
+     - remark
+     - Accepted as in the 1.25 GHz grade: no sign-off item fails and setup keeps +72.9 ps.
+     - ``slack``
+   * - G11
+     - The plan said the tree stage's hold repair cleared the placed hold misses at the
+       bank pins; the banks' clock advance cleared them, and placement's repair had already
+       added 95 hold buffers there under ideal clocks.
+     - remark
+     - Plan text corrected. The buffers stay: setup at the bank pins keeps +163 ps.
+     - Runs, release 1.6
+   * - G12
+     - The integration notes give only the 1.25 GHz grade's boundary.
+     - minor
+     - A section on the 1.4 GHz grade: budgets, bounds, arrivals, hold and views.
+     - Integration notes, The 1.4 GHz grade
+   * - G13
+     - Setup margin, ECO stage and views might carry 0.8 ns assumptions.
+     - remark
+     - None needed: the repair margin of 40 ps is 5.6% of the period, the ECO stage applies
+       no change of the other grade, and each Liberty view is written one corner a session.
+     - ``rebuilt``, ``make check-views``
+   * - G14
+     - The baseline's figures came from a build whose stages were rerun after a settings
+       change, beside views made before it.
+     - blocker
+     - The release's figures come from one ``make GRADE=1g4 signoff`` on a fresh clone.
+     - Runs, release 1.6
+
 Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
 r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
 ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as
-the sign-off command's fault in the pending list (Runs, r08 to r14). The block is
-therefore not signed off.
+the sign-off command's fault in the pending list (Runs, r08 to r14). The 1.4 GHz grade's
+whole sign-off (Runs, release 1.6) ends the same way on its own configuration's row. The
+block is therefore not signed off.

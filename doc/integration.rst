@@ -283,3 +283,49 @@ metal-only change must take only free spares, keep every other cell and the base
 where they are, and free a spare input by cutting its branch of the tie net. The LEF and
 the pin order did not change with release 1.5, and the Liberty models changed only where
 sign-off's extraction of the new wires moved them.
+
+The 1.4 GHz grade
+-----------------
+
+A second grade of the block runs ``clk`` at 1.4 GHz (0.714 ns) and drops into the same
+place as the 1.25 GHz grade: its outline, pins, pin order, LEF size and pins, bump map and
+power grid are the same, and so are the resets, scan, the APB side and the spare-cell
+rule. It is a layout of its own from the same RTL, so its netlist, GDS, SPEF and spare
+map differ from the other grade's, and its views are in ``views/1g4`` and its hand-off in
+``build/flow_1g4/handoff``. What the top must do differently:
+
+.. list-table:: Boundary of the two grades
+   :header-rows: 1
+
+   * - Item
+     - 1.25 GHz grade
+     - 1.4 GHz grade
+   * - ``clk`` period
+     - 0.8 ns
+     - 0.714 ns
+   * - Event inputs, after the mean register arrival
+     - within 320 ps
+     - within 286 ps
+   * - Delta outputs and ``ev_ready``, time left to the fabric
+     - 360 ps
+     - 321 ps
+   * - Bound on the ``rst_n`` wire inside the block
+     - 800 ps
+     - 714 ps
+   * - Mean ``clk`` arrival at the registers, SS, TT, FF
+     - 241.0, 176.6, 140.8 ps (release 1.5)
+     - 243.2, 178.4, 142.6 ps
+   * - Hold inside the block at FF
+     - +5.9 ps (release 1.5)
+     - +8.7 ps
+   * - Liberty views
+     - ``views/mbp_slice_SS.lib`` and so on, timed at 0.8 ns
+     - ``views/1g4/mbp_slice_SS.lib`` and so on, timed at 0.714 ns
+
+Each grade's Liberty models carry its own budgets, bounds and arrivals, and must not be
+mixed: a top at 1.4 GHz timed with the 1.25 GHz models would see 86 ps more period and
+the other layout's arrivals. ``make GRADE=1g4 handoff`` writes the grade's views one
+corner a session, as for the other grade. The APB budgets, ``pclk`` and the register
+crossing are unchanged; ``clk`` must still run at least five times as fast as ``pclk``.
+The grade's peak on the workload is 65.5 mW at TT against 58.0 mW, on the same grid and
+bumps (specification, The 1.4 GHz grade).

@@ -946,7 +946,36 @@ were used up: ``eco_core_access_n`` lies 39.6 um from its anchor, on a path of t
      - 21.7 um
 
 The NAND2 and NOR2 kinds are thin in the north-east corner, where the APB side and the
-registers took eleven of them; a later change there would have to reach further.
+registers took eleven of them; a later change there would have to reach further. On the
+1.25 GHz grade's final layout, 260 core flip-flops in that corner (x over 155 um, y over
+105 um) lie more than 20 um from a free NOR2, at 49 to 75 um: the event and word counters
+(``u_regs.g_counter``, 160 flip-flops), the APB read data (``u_regs.read_data``,
+``u_reg_cdc.prdata``), the register crossing's handshake and held words, the APB reset
+synchronizer and ``pready`` and ``pslverr``. Their NAND2, AOI22 and OAI21 are 54 to 56 um
+away. Within 20 um of all of them lie free inverters (16.6 um at most), XOR2s (18.9 um),
+tie-high cells (19.1 um) and spare flip-flops (16.2 um), and an AO22 within 21.8 um. A
+later change in those cones can therefore still take a new register, a polarity, a compare
+and an AND2, OR2 or 2:1 select there (an AO22 with the tie-high on one leg of each pair is
+an OR2, and with an inverter a NOR2), but a NAND2, a NOR2 in one cell or a three-input
+term comes from 50 um or more away, at about 45 ps more than a near spare on the
+``pclk`` paths that most of those cones are on. The 1.4 GHz grade places its own modules
+afresh (The 1.4 GHz grade, below), so none of its spares is taken.
+
+Sign-off's count of added cells
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's ``frozen`` reports ``cells_added 2`` on this change, while its ``base_layers``
+item finds no cell added, moved or changed. The two are the tie-high cells
+``spare_18_tie_high`` and ``spare_39_tie_high``. The count compares the cells of the
+start and final netlists, and it leaves out a cell with no connected pin: in release 1.4
+both tie-high cells had no net (``TIEHIx1_ASAP7_75t_L spare_18_tie_high ();``), and the
+change joined their outputs (``.H(spare_18_high)``). Every other cell is in both
+netlists, the instance lists with their places are the same, and no cell was added. A
+small case shows the count on its own: release 1.4's final DEF with one new net on the
+output of one unused tie-high cell (``spare_00_tie_high``) and nothing else changed gives
+``cells_added 1``, with 13 of 13 frozen items passing and no cell moved, resized or
+removed, and the same DEF with one comment line added gives ``cells_added 0`` (Runs,
+release 1.6).
 
 Masks
 ^^^^^
@@ -1010,8 +1039,161 @@ whole number of eight-row groups (2.16 um each), which gives:
 
 The starting utilization is then 51.7%.
 
+The 1.4 GHz grade
+-----------------
+
+A second speed grade of the same slice runs the core clock at 1.4 GHz (0.714 ns) for a
+faster feed side, with 224.1 Gb/s of egress at one 160-bit delta a cycle. It is a new
+layout of release 1.5's RTL, HOLD included, and drops into the same place in the chip as
+the 1.25 GHz grade. Both grades build from one commit: ``make`` builds the 1.25 GHz grade
+in ``build/flow``, and ``make GRADE=1g4`` the 1.4 GHz grade in ``build/flow_1g4``, with its
+own constraints, flow settings, sign-off configuration (``mbp_slice_1g4``) and views
+under ``views/1g4``.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+
+   * - Item
+     - 1.25 GHz grade
+     - 1.4 GHz grade
+   * - Core clock at SS, 0.63 V, 100 C, with 5% OCV
+     - 0.8 ns
+     - 0.714 ns
+   * - Event inputs, input delay (40% of the period)
+     - 320 ps
+     - 286 ps
+   * - Delta outputs and ``ev_ready``, output delay (45%)
+     - 360 ps
+     - 321 ps
+   * - Idle scan ports in ``func``
+     - 320 ps
+     - 286 ps
+   * - Bound on ``rst_n`` and on the register crossing, one core period
+     - 800 ps
+     - 714 ps
+   * - Egress at full rate
+     - 200 Gb/s
+     - 224.1 Gb/s
+   * - Liberty views
+     - timed at 0.8 ns (``views``)
+     - timed at 0.714 ns (``views/1g4``)
+   * - Layout
+     - release 1.4's, with HOLD in metal
+     - laid out afresh
+   * - Event register's advance, flow bound on its mean
+     - 15 to 36 ps
+     - 15 to 31 ps
+   * - Hold margin of the flow's repair
+     - 7 ps
+     - 10 ps
+
+The fabric that abuts the block runs at the same grade, so the event and delta budgets
+keep their share of the period. APB, ``pclk``, scan shift at 100 MHz, the uncertainties
+(25 ps setup, 10 ps hold, 300 ps on ``pclk`` setup), the derates, the port drivers and
+loads are those of the 1.25 GHz grade. So are the outline (214.272 x 133.920 um), the
+pins and their order, the bump map, the power grid and its feed points, the floorplan
+with the banks' places, the Vt rules, the spare-cell rule and full scan. Sign-off's
+``frozen`` holds the pins, the pin order and the outline to the 1.25 GHz grade's final
+DEF, and ``make GRADE=1g4 check-grade-match`` holds the LEF to release 1.5's in size and
+pins, the bump map to the 1.25 GHz grade's line for line, and the supply wires of the
+final DEF to that grade's wire by wire.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+The first run placed the grade with the 1.25 GHz grade's floorplan and settings at
+0.714 ns, with scan flops, clock gates, OCV and uncertainty in. At placement, with ideal
+clocks, one endpoint of the update loop failed setup by 0.8 ps (``u_rank.level_changing``
+to ``u_window.first_count``) and every other class had 88 ps or more. The same settings,
+carried on through the clock tree and routing, met setup at SS by 72.6 ps on sign-off's
+extraction, with hold at FF +5.8 ps. No class failed setup, so the grade needs no SLVT
+push, no change of floorplan and no RTL change. The closure then went to hold: the flow's
+hold margin rose from 7 to 10 ps, since a top that times the block flat reads hold 4 to
+6 ps worse inside it, and hold at FF rose to +8.7 ps for 402 more cells, with setup at
++72.9 ps. The run record gives the path classes of each run (Runs, release 1.6).
+
+.. list-table:: Worst slack by path class on the released layout, sign-off's extraction (ps)
+   :header-rows: 1
+
+   * - Class
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - Update loop: forward select, rank, quantity select, result register
+     - +72.9
+     - +30.8
+     - +10.6
+   * - Bank read to the read and row registers
+     - +402.3
+     - +25.7
+     - +10.5
+   * - Write data and addresses at the bank pins
+     - +163.2
+     - +79.4
+     - +23.8
+   * - Ingress credits, tags and forward selects
+     - +241.8
+     - +37.9
+     - +11.0
+   * - From the event register
+     - +200.3
+     - +42.1
+     - +8.7
+   * - Delta queue and output register
+     - +122.9
+     - +55.7
+     - +24.0
+   * - Fabric ports
+     - +95.7
+     - +34.7
+     - +7.9
+   * - Resets
+     - +164.3
+     - +53.2
+     - +20.8
+   * - Scan shift hops, timed in ``func`` too
+     - +157.3
+     - +26.6
+     - +8.5
+
+The classes are those of ``make path-classes`` on sign-off's extraction, the worst path to
+each endpoint. Hold at FF is the only figure within 10 ps of zero: the fabric ports
+(25 endpoints under 10 ps), the scan hops (20) and the paths from the event register (2).
+The event register is clocked ahead of the rest, so its hold slack goes to the middle
+event register, which takes most of the word on the next edge. Sign-off's own worst setup
+and hold are +72.9 ps and +8.7 ps; its port paths read about 1 ps apart from the script's.
+
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the spread of the port registers' clock arrivals to 5% of the period, so
+the limit falls from 40 ps to 35.7 ps at this grade, while the event register's 28 ps
+advance (Timing budgets) does not shrink with the period. The grade keeps the advance,
+which the event inputs' hold at FF needs, and narrows the flow's bound on the mean
+advance at SS to 31 ps, since the earliest register of the word arrives up to 3 ps
+before the mean. A layout whose mean ends near the bound therefore still stays under the
+limit, and the flow stops on one outside it. On the released layout the event register
+is clocked 25.2 ps ahead of the mean at SS, and sign-off reads a port register skew of
+26.1 ps against 35.7 ps.
+
+Power
+~~~~~
+
+On the workload's sustained window the grade draws 65.47 mW at TT against 58.03 mW
+at 1.25 GHz, since the banks and the clock switch 12% more often. Its leakage at TT is
+1.88 mW against 1.86 mW, nearly all of it in the banks, although 12.8% of its cells are
+SLVT against 8.4%. The idle power is 3.59 mW, under the 10 mW limit. The grid and
+bumps are the 1.25 GHz grade's, and the static drop on the worst rail (VSS, at the bank
+clock trunk on the north edge) is 1.96% at the grade's peak against 2.4%, and 2.45% at
+1.25 times it against 3%. The 1.25 times point covers a stream that writes every bank at
+this clock (about 73 mW, from release 1.2's 64.8 mW at 0.8 ns).
+
 Sign-off state
 --------------
+
+The 1.4 GHz grade of release 1.6 (The 1.4 GHz grade, above) ends its whole sign-off in
+SIGNOFF OPEN the same way, on the M4.S.2 row of its own configuration (236 markers), with
+every other check and every own check passing (Runs, release 1.6).
 
 The design in this specification is release 1.5 (commit 183b8fe, Runs r19): release
 1.3's design with the spare cells of release 1.4 and the HOLD register of release 1.5,

@@ -243,8 +243,42 @@ the standard cell area without fill, taps and banks.
      - 4,689.6
      - 509
      - ``r19_release_1_5.rst``
+   * - r20a
+     - 1.4 GHz grade, 183b8fe's RTL with the 1.25 GHz grade's settings at 0.714 ns
+     - GDS, timing groups
+     - +72.6
+     - 0
+     - +5.8
+     - none
+     - 0 (deck: 236)
+     - 4,825.0
+     - 753
+     - ``r20_release_1_6.rst``
+   * - r20b
+     - r20a, event register bound 31 ps, hold margin 10 ps
+     - GDS, timing groups
+     - +72.9
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 4,854.6
+     - 1,155
+     - ``r20_release_1_6.rst``
+   * - r20
+     - the r20b layout, with drop maps, hand-off and views
+     - whole sign-off, record
+     - +72.9
+     - 0
+     - +8.7
+     - none
+     - 0 (deck: 236)
+     - 4,854.6
+     - 1,155
+     - ``r20_release_1_6.rst``
 
-Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
+Runs r20a to r20 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
+sign-off's timing groups on its own extraction at 0.714 ns. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
 which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them
 SLVT (6.7%).

@@ -6,13 +6,21 @@ of 128 instruments, one level in each of 14 banks of `fakeram_256x64`, takes one
 order event every two cycles from the matching core on a 128-bit valid/ready
 port and sends up to two book deltas for each event to the feed publisher on a
 160-bit port, one every cycle at full rate: 200 Gb/s at 1.25 GHz. It is one
-flat ASAP7 block, with APB registers on a 100 MHz clock of their own.
+flat ASAP7 block, with APB registers on a 100 MHz clock of their own. It comes in two
+speed grades from one RTL: the 1.25 GHz grade (releases 1.0 to 1.5) and the 1.4 GHz grade
+(release 1.6, 224 Gb/s), a layout of its own in the same outline, with the same pins, bump
+map and grid.
 
 <img src="doc/layout.png" alt="Placed cells of mbp_slice by unit, with the banks numbered by level" width="560">
 
 Placed cells by unit, the 14 banks numbered by level and the 42 spare modules as crosses,
 orange where release 1.5's change took spares, from the layout of release 1.5, commit
 183b8fe (`make picture`).
+
+<img src="doc/layout_1g4.png" alt="Placed cells of the 1.4 GHz grade by unit" width="560">
+
+The 1.4 GHz grade's layout in the same outline, its 45 spare modules all free, from run
+r20 of release 1.6 (`make GRADE=1g4 picture PICTURE=doc/layout_1g4.png`).
 
 The block is **not signed off**. Release 1.5 (commit 183b8fe, run r19, under
 [Releases](#releases)) adds the HOLD register, which stops the delta output at a delta
@@ -26,9 +34,13 @@ rule M4.S.2 at the banks' own pins, which the project takes as a fault of the si
 command and lists with its reason under [Open items](#open-items); so the verdict is
 SIGNOFF OPEN, and the release run is SIGNOFF FAIL. Release 1.4 (commit 497470c) added the
 spare cells, and release 1.3 (commit 8babea0) the per-bank clock gates for power; the
-peak power target of release 1.3 stays open.
+peak power target of release 1.3 stays open. Release 1.6 adds the 1.4 GHz grade, a layout
+of its own of release 1.5's RTL in the same outline; its sign-off run ends the same way,
+open on the same rule of its own configuration.
 
 ## Targets and results
+
+### 1.25 GHz grade
 
 Figures are from the whole sign-off run r19 ([record](runs/r19_release_1_5.rst)),
 `make signoff` on a clean checkout of commit 183b8fe, except where a row names another
@@ -66,6 +78,39 @@ differs.
 | Spare cells | taken spares known, the rest free and in reach | 30 taken, 516 free, every core flip-flop within 19.3 um of a module | `make check-spares`, r19, 183b8fe |
 | Hand-off views | committed views equal to the rebuilt ones | 8 of 8 equal | sign-off r19 (rebuilt), 183b8fe |
 | Liberty model against the block | own check, 2 ps, on sign-off's extraction | within 0.01 ps at SS and TT and 0.25 ps at FF, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make check-views`, r19, 183b8fe |
+
+### 1.4 GHz grade
+
+Figures are from sign-off's record run r20 on the working build of the release 1.6 commit
+([record](runs/r20_release_1_6.rst)), and the project's own checks on the same build,
+except where a row names another source. Release 1.5's figure (1.25 GHz grade, r19)
+stands in brackets.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.4 GHz (0.714 ns) at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup +72.9 ps [+65.5 at 0.8 ns] | sign-off r20, `func` at SS |
+| Hold | SS and FF, 10 ps | +8.7 ps (FF) [+5.9], +25.7 ps (SS) | sign-off r20 |
+| Classes within 10 ps of zero | reported | hold at FF only: ports +7.9 ps, scan hops +8.5, from the event register +8.7 | `make GRADE=1g4 path-classes`, r20 |
+| Scan shift | 100 MHz | setup +506 ps, hold +8.7 ps | sign-off r20, `shift` |
+| Port budgets | 286 ps in, 321 ps out | met, in `func` and `shift` | sign-off r20 (`sdc`, `slack`) |
+| Port register skew | 5% of the period, 35.7 ps | 26.1 ps [29.1 of 40] | sign-off r20 |
+| Egress | at least 224 Gb/s | 224.09 Gb/s | sign-off r20, testbench workload run at 0.714 ns |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r20 |
+| Cells | at most 45,000 | 22,737 logic cells, 28,478 in the final netlist | sign-off r20, `make GRADE=1g4 check-slvt` |
+| SLVT share | at most 35% of cells | 12.8% of the final netlist [8.4%] | `make GRADE=1g4 check-slvt`, r20 |
+| Outline, pins, pin order | the 1.25 GHz grade's | unchanged (`frozen`: pins, pin_order, outline); LEF size and 398 pins as release 1.5's | sign-off r20, `make GRADE=1g4 check-grade-match` |
+| Bump map, grid | the 1.25 GHz grade's | the same files; bump map and every supply wire equal | `make GRADE=1g4 check-grade-match`, r20 |
+| Static drop, sign-off | 2.4% at the grade's peak | 1.96% (VSS) at 65.5 mW [1.55% at 58.0] | sign-off r20 |
+| Static drop, own analysis | 3% at 1.25 times the grade's peak | 2.45% (VSS), 1.63% (VDD) at 81.8 mW | `make GRADE=1g4 ir`, r20 |
+| Peak power, sustained window | reported | 65.47 mW [58.03] | sign-off r20 |
+| Idle power | at most 10 mW at TT | 3.59 mW [3.47]; leakage 1.88 mW [1.86] | `make GRADE=1g4 idle-power`, r20 |
+| Spare cells | every core flip-flop within 20 um of a module | 45 modules, 585 cells, worst 18.9 um | `make GRADE=1g4 check-spares`, r20 |
+| Full scan | every register in a chain | 9 chains, 7,580 flip-flops | `make GRADE=1g4 scan-flush`, r20 |
+| Routing, LVS | M1 to M7 signals, 0 router violations, clean | 0 violations, LVS pass | sign-off r20 |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (236)**, the command's fault, open | sign-off r20 and `make GRADE=1g4 drc-pins` |
+| Coverage, mutants | as the 1.25 GHz grade | 100%, 100% | sign-off r20 |
+| Hand-off views | committed views equal to the rebuilt ones | 8 of 8 equal (`views/1g4`) | sign-off r20 (rebuilt) |
+| Liberty model against the block | own check, 2 ps | within 0.41 ps at SS, 0.22 at TT and 0.16 at FF, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make GRADE=1g4 check-views`, r20 |
 
 ## Power
 
@@ -145,6 +190,14 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   four broken copies (`make check-hold-rejects`) stand in. After the change the NAND2
   and NOR2 spares are thin in the north-east corner (the farthest core flip-flop from a
   free NOR2 lies 75 um away), so a later change by the APB side must reach further.
+- **1.4 GHz grade**: drc is open on its own M4.S.2 row (236 markers, the same `tool:`
+  reason; `make GRADE=1g4 drc-pins` passes). Hold at FF is +8.7 ps, with 25 fabric port
+  and 20 scan hop endpoints under 10 ps. The flow's ECO and final stages read one SPEF for
+  both corners, the flow-only budget on the free `scan_en` keeps 200 ps, and the flow
+  bounds the event register's mean advance, not its earliest register (design review,
+  G2, G3, G10). The drop was analysed on the workload at 1.0 and 1.25 times, not on a
+  stream that writes every bank. CI runs the grade's testbench, flow and layout checks,
+  but its coverage, mutants and views only in the whole sign-off run.
 - **Weaknesses**: the middle event register, which copies the event register on the same
   edge, took 76 hold buffers when the event register moved ahead of the tree, and the
   hold buffers into the row register move with each clock tree; hold at FF is +5.9 ps.
@@ -168,6 +221,24 @@ then `signoff run signoff/mbp_slice.toml --release` runs on that build. Releases
 1.4 have their own, and release 1.5 patches release 1.4's in metal. Release 1.4's commit
 stays buildable: release 1.5's flow builds it from that commit (`make base`) and holds
 its database to the recorded sha256 (420b333f...).
+
+### Release 1.6
+
+The 1.4 GHz grade ([record](runs/r20_release_1_6.rst)): release 1.5's RTL laid out
+afresh at 0.714 ns in the same outline, with the same pins, pin order, bump map and grid
+(specification, The 1.4 GHz grade), built by `make GRADE=1g4` and signed off with
+`signoff/mbp_slice_1g4.toml`. Event inputs get 286 ps and delta outputs 321 ps, 40% and
+45% of the period as at 1.25 GHz. The baseline with the 1.25 GHz grade's settings met
+setup at 0.714 ns (+72.6 ps) and every class; the closure plan, reviewed once by reading
+(design review, G1 to G14), narrowed the event register's bound to the grade's port
+register skew limit and raised the hold margin to 10 ps (hold at FF +5.8 to +8.7 ps).
+No RTL change. The views are in `views/1g4`. The 1.25 GHz grade's layout, views and
+verdict are release 1.5's, unchanged.
+
+| Run | Verdict |
+|---|---|
+| Record run on the working build (r20) | SIGNOFF OPEN: 29 passed; open: drc (the grade's `tool:` row); every own check passes on the same build |
+| `make GRADE=1g4 signoff`, `--release`, and the 1.25 GHz grade's `make signoff` on a clean clone (r21) | recorded in the commit after the release commit |
 
 ### Release 1.5
 
@@ -266,7 +337,7 @@ left out `ev_valid`'s worst rising setup path (10.5 ps short at SS) and was up t
 13.1 ps pessimistic at `psel` and `paddr`; the checks of release 1.1 fail those models
 at 363 points.
 
-What stays open in every release, and why: rule M4.S.2 at the banks' own pins, which the
+What stays open in every release and grade, and why: rule M4.S.2 at the banks' own pins, which the
 project holds to be the sign-off command's fault (its own check `make drc-pins`
 passes). The hand-off goes to the top from release 1.5's patched database, and **the
 block is not signed off**.
@@ -308,7 +379,13 @@ Python 3.
 | `make check-clocks` | Register tree and bank branch at SS and FF: the banks' advance, each bank on a gate of its own, and each gate's enable slack |
 | `make idle-power` | Sign-off's power check on the idle run, held to 10 mW |
 | `make hold-buffers` | Hold buffers of the final layout by port group and by the register they feed |
+| `make GRADE=1g4 ...` | Any target above for the 1.4 GHz grade: a fresh layout in `build/flow_1g4`, its constraints (`constraints/func_1g4.sdc`, `shift_1g4.sdc`), settings (`flow/grade_1g4.tcl`), sign-off configuration (`signoff/mbp_slice_1g4.toml`) and views (`views/1g4`) |
+| `make GRADE=1g4 check-grade-match` | The grade's LEF against release 1.5's in size and pins, its bump map and its supply wires against the 1.25 GHz grade's; its `make signoff` builds that grade first (`make grade-ref`) |
+| `make path-classes` | Worst setup and hold slack by path class, at SS and FF, on sign-off's extraction or (`PATH_STAGE=place`) on the placed layout |
+| `make frozen-count-cases` | Sign-off's `frozen` on two small cases of release 1.4's layout, to show how it counts added cells |
 
 Each own check has a target ending in `-rejects` that shows it failing on a bad input.
+CI (`make ci`) runs both grades' checks; `make signoff` and `make GRADE=1g4 signoff` each
+run one grade's whole sign-off.
 `build/` may be a link to a folder elsewhere. Every stage saves its database and is
 redone only when the content of its inputs changes.
