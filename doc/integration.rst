@@ -280,7 +280,14 @@ metal): 27 gates, one flip-flop and two tie-high cells, in nine modules, most of
 the north-east corner by the APB side and along the south edge by the delta queue.
 ``mbp_slice_spares.csv`` places each spare and marks these as no longer free. A later
 metal-only change must take only free spares, keep every other cell and the base layers
-where they are, and free a spare input by cutting its branch of the tie net. The LEF and
+where they are, and free a spare input by cutting its branch of the tie net. In the
+north-east corner, by the APB side, the spare map's free cells within 20 um of the
+registers are inverters, XOR2s, AO22s (21.8 um at most), buffers, tie-high cells and
+flip-flops; the nearest free NAND2, NOR2, AOI22 and OAI21 lie 50 to 75 um from the counters,
+the APB read data and the register crossing, so a change in those cones builds an OR2,
+an AND2 or a NOR2 from an AO22 with the tie-high cell and an inverter, or takes a gate from
+farther away (specification, Spare cells, HOLD in metal). The 1.4 GHz grade's spare map
+is its own, with every spare free. The LEF and
 the pin order did not change with release 1.5, and the Liberty models changed only where
 sign-off's extraction of the new wires moved them.
 

@@ -276,8 +276,19 @@ the standard cell area without fill, taps and banks.
      - 4,854.6
      - 1,155
      - ``r20_release_1_6.rst``
+   * - r21
+     - clean checkout of 7faf73c (release 1.6), both grades
+     - whole sign-off, release
+     - +72.9
+     - 0
+     - +8.7
+     - none
+     - 0 (deck: 236)
+     - 4,854.6
+     - 1,155
+     - ``r20_release_1_6.rst``
 
-Runs r20a to r20 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
+Runs r20a to r21 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
 sign-off's timing groups on its own extraction at 0.714 ns. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
 which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them

@@ -210,10 +210,35 @@ and grade match (LEF, 84 bump rows, 61,548 supply statements).
 Release run, r21
 ----------------
 
-Run r21 is the release run: ``make GRADE=1g4 signoff`` on a fresh clone of the release
-commit with an empty home folder, ``--release`` on the same build, and ``make signoff``
-of the 1.25 GHz grade on a fresh clone of the same commit. Its verdicts are recorded in
-the commit after the release commit.
+``make GRADE=1g4 signoff`` ran on a fresh clone of the release commit 7faf73c with an
+empty home folder and rebuilt every result: the 1.25 GHz grade's final layout for the
+comparison (release 1.4 from its commit, then the metal-only stage, ``9_final.odb``
+sha256 6dec4e0a..., as release 1.5), the grade's layout (sha256 48bd2e02..., the same as
+r20's), its drop maps, sign-off's extraction and the hand-off. It took 40 minutes. The
+sign-off command ended in SIGNOFF OPEN, 30 passed, the record among them (19 of 19),
+``drc`` open on its ``tool:`` row alone (M4.S.2, 236 markers), and every own check
+passed in the same run::
+
+    SIGNOFF OPEN mbp_slice_1g4 (not signed off): 30 passed; open: drc; not applicable: antenna, levels, faults
+    PASS build/flow_1g4/final.v: 28478 cells, 3657 SLVT (12.8%, at most 35%); R 12339, SL 3657, L 12468, macro 14
+    PASS power_limit: 3.587 mW, at most 10 mW (3.587 mW on the run +test=idle +period_ns=0.714, mode func, corner TT)
+    SCAN FLUSH PASS: 9 chains, 7580 scan flops, 1 s, log in build/checks_1g4/scan_flush/scan_flush.log
+    DRC-PINS PASS: all 252 distinct M4.S.2 markers lie at a bank pin facing its own supply strip
+    PASS grade_grid: build/flow_1g4/final.def against build/flow/final.def: 61548 supply statements equal, 61546 with wires
+    check-views: the views in views/1g4 agree with the block
+    signoff: the command and every own check passed
+
+``--release`` then ran on the same build with the same empty home folder and ended in
+SIGNOFF FAIL, 30 passed, failed ``drc`` alone, since a release allows no open row
+(13.6 minutes).
+
+``make signoff`` of the 1.25 GHz grade ran on another fresh clone of 7faf73c with an
+empty home folder: it rebuilt release 1.5's database (sha256 6dec4e0a...), and the
+sign-off command ended in SIGNOFF OPEN, 30 passed, ``drc`` open on its row alone, as in
+r19, and every own check passed in the same run (40.6 minutes).
+
+CI (``.ci/run``) on a fresh clone of 7faf73c with an empty home folder, run beside the
+grade's ``make signoff``: 39 passed, 0 failed, in 18.7 minutes.
 
 Figures beside release 1.5
 --------------------------

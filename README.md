@@ -81,9 +81,11 @@ differs.
 
 ### 1.4 GHz grade
 
-Figures are from sign-off's record run r20 on the working build of the release 1.6 commit
-([record](runs/r20_release_1_6.rst)), and the project's own checks on the same build,
-except where a row names another source. Release 1.5's figure (1.25 GHz grade, r19)
+Figures are from sign-off's record run r20 on the working build of release 1.6
+([record](runs/r20_release_1_6.rst)) and the project's own checks on the same build,
+except where a row names another source. The release run r21, `make GRADE=1g4 signoff`
+on a clean checkout of the release commit 7faf73c, rebuilt the same database and gave the
+same figures. Release 1.5's figure (1.25 GHz grade, r19)
 stands in brackets.
 
 | Target | Limit | Measured | Run |
@@ -224,7 +226,7 @@ its database to the recorded sha256 (420b333f...).
 
 ### Release 1.6
 
-The 1.4 GHz grade ([record](runs/r20_release_1_6.rst)): release 1.5's RTL laid out
+Commit 7faf73c, the 1.4 GHz grade ([record](runs/r20_release_1_6.rst)): release 1.5's RTL laid out
 afresh at 0.714 ns in the same outline, with the same pins, pin order, bump map and grid
 (specification, The 1.4 GHz grade), built by `make GRADE=1g4` and signed off with
 `signoff/mbp_slice_1g4.toml`. Event inputs get 286 ps and delta outputs 321 ps, 40% and
@@ -238,7 +240,10 @@ verdict are release 1.5's, unchanged.
 | Run | Verdict |
 |---|---|
 | Record run on the working build (r20) | SIGNOFF OPEN: 29 passed; open: drc (the grade's `tool:` row); every own check passes on the same build |
-| `make GRADE=1g4 signoff`, `--release`, and the 1.25 GHz grade's `make signoff` on a clean clone (r21) | recorded in the commit after the release commit |
+| `make GRADE=1g4 signoff` on a clean checkout of 7faf73c (r21) | SIGNOFF OPEN: 30 passed (the record among them); open: drc (the grade's `tool:` row, 236 markers); every own check passes in the same run, 40 minutes |
+| `--release` on the same build (r21) | SIGNOFF FAIL: 30 passed; failed: drc, since a release allows no open row |
+| `make signoff` of the 1.25 GHz grade on a clean checkout of 7faf73c (r21) | SIGNOFF OPEN: 30 passed; open: drc; every own check passes; release 1.5's database (sha256 6dec4e0a...) rebuilt |
+| CI on a clean checkout of 7faf73c | 39 passed, 0 failed, 18.7 minutes |
 
 ### Release 1.5
 
