@@ -957,8 +957,8 @@ tie-high cells (19.1 um) and spare flip-flops (16.2 um), and an AO22 within 21.8
 later change in those cones can therefore still take a new register, a polarity, a compare
 and an AND2, OR2 or 2:1 select there (an AO22 with the tie-high on one leg of each pair is
 an OR2, and with an inverter a NOR2), but a NAND2, a NOR2 in one cell or a three-input
-term comes from 50 um or more away, at about 45 ps more than a near spare on the
-``pclk`` paths that most of those cones are on. The 1.4 GHz grade places its own modules
+term comes from 50 um or more away, on a longer wire; most of those cones are on ``pclk``
+paths of 10 ns. The 1.4 GHz grade places its own modules
 afresh (The 1.4 GHz grade, below), so none of its spares is taken.
 
 Sign-off's count of added cells

@@ -205,7 +205,9 @@ at a bank pin facing its own strip by ``make GRADE=1g4 drc-pins``), in 12.5 minu
 the same build every own check of ``make GRADE=1g4 signoff`` passed: slvt (12.8%),
 outline, clocks, spares (45 modules, 18.9 um), idle power (3.59 mW), reset X check,
 assertions at 0.714 ns, scan flush (7,580 flip-flops), DRC markers, views (0.41 ps at SS)
-and grade match (LEF, 84 bump rows, 61,548 supply statements).
+and grade match (LEF, 84 bump rows, 61,548 supply statements). The rejects of the spares and views
+checks, run on the same build, rejected all 4 and all 4 of their bad inputs
+(``make GRADE=1g4 check-spares-rejects``, ``check-views-rejects``).
 
 Release run, r21
 ----------------
