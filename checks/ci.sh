@@ -49,6 +49,19 @@ fault_flow() {
     make "$target" FLOW_BUILD="build/ci/faults/$name" ECO_BASE_COMMIT= "$@"
 }
 
+# The same, seeded with the synthesized netlist of a build already made, to spare synthesis
+fault_flow_seeded() {
+    local name=$1
+    local target=$2
+    local seed=$3
+    shift 3
+    rm -rf "build/ci/faults/$name"
+    mkdir -p "build/ci/faults/$name/hash"
+    cp -p "$seed/hash/synth" "build/ci/faults/$name/hash/synth"
+    cp -p "$seed/1_synth.v" "build/ci/faults/$name/1_synth.v"
+    make "$target" FLOW_BUILD="build/ci/faults/$name" ECO_BASE_COMMIT= "$@"
+}
+
 signoff_only() {
     local groups=$1
     local out=$2
@@ -104,6 +117,8 @@ step scan_flush make scan-flush
 step grade_function signoff run signoff/mbp_slice_1g4.toml --only lock,design,bench --out build/signoff/ci_function_1g4 -j 8
 step grade_flow make GRADE=1g4 gds
 step grade_floorplan make GRADE=1g4 check-floorplan
+step grade_flow_rejects_late_port_register rejects "port registers beyond the port register skew limit" \
+    fault_flow_seeded port_register_late cts build/flow_1g4 GRADE=1g4 POST_CTS_TCL=tests/faults/port_register_late.tcl
 step grade_outline make GRADE=1g4 check-outline
 step grade_slvt make GRADE=1g4 check-slvt
 step grade_path_classes make GRADE=1g4 PATH_STAGE=place path-classes

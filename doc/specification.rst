@@ -1176,6 +1176,13 @@ limit, and the flow stops on one outside it. On the released layout the event re
 is clocked 25.2 ps ahead of the mean at SS, and sign-off reads a port register skew of
 26.1 ps against 35.7 ps.
 
+In every configuration the flow also judges the port registers one by one, as sign-off
+does. After the clock tree, routing, ECO and final stages it takes every register whose
+data pins an input reaches, or that drives an output, with the clock ports, the resets and
+``scan_en`` left out, and holds the earliest and the latest of them at SS and FF within the
+limit, less 1 ps, of the mean arrival of all registers on their clock. On the released
+layout it reads 26.4 ps at SS on its own extraction, where sign-off reads 26.1 ps.
+
 Power
 ~~~~~
 

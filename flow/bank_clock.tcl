@@ -1,9 +1,9 @@
 # Clock arrival at the registers and at the banks, and the bank clock advance
 
-# Mean of the early and late rising arrival of clk at a clock pin, in ps
-proc clock_arrival {pin corner} {
+# Mean of the early and late rising arrival of a clock, clk by default, at a clock pin, in ps
+proc clock_arrival {pin corner {clock clk}} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    if {[regexp [format {\(%s \^\) r ([-\d.]+):([-\d.]+)} $clock] $text -> early late]} {
         return [expr {($early + $late) / 2.0}]
     }
     return ""
@@ -13,10 +13,11 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Clock pins of the core registers on clk, and those of the banks by bank group
-proc register_clock_pins {} {
+# Clock pins of the core registers on a clock, clk by default, and those of the banks by
+# bank group
+proc register_clock_pins {{clock clk}} {
     set pins {}
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend pins $pin }
     }
     return $pins
@@ -238,5 +239,109 @@ proc check_ingress_advance {stage} {
     puts [format "%s: event register clocked %.1f ps before the registers at %s" $stage $advance $corner]
     if {$advance < $least || $advance > $most} {
         error [format "the event register is clocked %.1f ps ahead of the registers, outside %s to %s ps" $advance $least $most]
+    }
+}
+
+# Port registers
+# Registers on a port path: those whose data pins an input reaches, and those that drive an
+# output, through logic. The clock ports and port_skew_exempt_ports start no port path.
+# Returns the clock pins of those that clock triggers.
+proc port_register_clock_pins {clock} {
+    set exempt $::port_skew_exempt_ports
+    foreach port $exempt {
+        if {[[ord::get_db_block] findBTerm $port] eq "NULL"} {
+            error "the design has no port $port of port_skew_exempt_ports"
+        }
+    }
+    foreach each [all_clocks] {
+        foreach source [get_property $each sources] { lappend exempt [get_full_name $source] }
+    }
+    set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $exempt} continue; set port }]
+    set outputs [lmap port [all_outputs] { if {[get_full_name $port] in $exempt} continue; set port }]
+
+    set clock_pins {}
+    foreach pin [register_clock_pins $clock] {
+        dict set clock_pins [get_full_name [$pin instance]] $pin
+    }
+    set data_pins {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        dict set data_pins [get_full_name $pin] 1
+    }
+
+    set found {}
+    foreach pin [get_fanout -from $inputs -endpoints_only] {
+        if {![dict exists $data_pins [get_full_name $pin]]} continue
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $clock_pins $name]} { dict set found $name [dict get $clock_pins $name] }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only] {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $clock_pins $name]} { dict set found $name [dict get $clock_pins $name] }
+    }
+    return [dict values $found]
+}
+
+# Earliest and latest clock arrival of the given port registers against the mean of all
+# registers on their clock, at one corner: a dict of the mean, the register count, and the
+# offset and pin of the earliest and the latest, in ps
+proc port_register_skew {clock corner pins} {
+    set times [lmap pin [register_clock_pins $clock] { clock_arrival $pin $corner $clock }]
+    set times [lsearch -all -inline -not -exact $times {}]
+    if {![llength $times]} { error "no register on $clock has a clock arrival at $corner" }
+    set mean [mean $times]
+    set skew [dict create mean $mean registers [llength $times]]
+    foreach pin $pins {
+        set time [clock_arrival $pin $corner $clock]
+        if {$time eq ""} { error "port register [get_full_name $pin] has no clock arrival at $corner" }
+        set offset [expr {$time - $mean}]
+        if {![dict exists $skew earliest] || $offset < [dict get $skew earliest]} {
+            dict set skew earliest $offset
+            dict set skew earliest_pin [get_full_name $pin]
+        }
+        if {![dict exists $skew latest] || $offset > [dict get $skew latest]} {
+            dict set skew latest $offset
+            dict set skew latest_pin [get_full_name $pin]
+        }
+    }
+    return $skew
+}
+
+# Every port register within the port register skew limit of its clock's mean register
+# arrival, at each corner of the flow, with one line for each clock and corner. The limit
+# follows the period that the constraints give the clock. Arrivals are read corner by
+# corner, which holds while every clock is a root clock: a generated clock's source latency
+# can be taken at another corner, so the check stops on one.
+proc check_port_skew {stage} {
+    set judged 0
+    set outside {}
+    set limits {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins [port_register_clock_pins $name]
+        if {![llength $pins]} continue
+        if {[get_property $clock is_generated]} {
+            error "$name is a generated clock, whose arrivals can mix corners"
+        }
+        set period [get_property $clock period]
+        set limit [expr {max($::port_skew_share * $period, $::port_skew_floor) - $::port_skew_margin}]
+        lappend limits [format "%.1f ps on %s" $limit $name]
+        foreach corner $::corners {
+            set skew [port_register_skew $name $corner $pins]
+            dict with skew {
+                puts [format "%s: %d port registers on %s at %s: earliest %+.1f ps (%s), latest %+.1f ps (%s), mean of %d registers %.1f ps, limit %.1f ps" \
+                    $stage [llength $pins] $name $corner $earliest $earliest_pin $latest $latest_pin $registers $mean $limit]
+                if {-$earliest > $limit} {
+                    lappend outside [format "%s %.1f ps before the mean on %s at %s" $earliest_pin [expr {-$earliest}] $name $corner]
+                }
+                if {$latest > $limit} {
+                    lappend outside [format "%s %.1f ps after the mean on %s at %s" $latest_pin $latest $name $corner]
+                }
+            }
+            incr judged
+        }
+    }
+    if {!$judged} { error "no port register found on any clock" }
+    if {[llength $outside]} {
+        error "port registers beyond the port register skew limit ([join $limits {, }]): [join $outside {; }]"
     }
 }

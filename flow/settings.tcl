@@ -129,6 +129,16 @@ set bank_clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 set ingress_clock_advance 28
 set ingress_clock_window {15 36}
 set ingress_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Sign-off holds every register on a port path within 5% of its clock's period, or 30 ps
+# if that is more, of the mean arrival of all registers on that clock, at every corner.
+# The flow holds each port register 1 ps inside that: on the two grades' released layouts
+# its own extraction read the port register skew from 0.1 ps under to 2.3 ps over
+# sign-off's. The resets, bound without clock latency, and scan_en, held constant in every
+# mode, start no port path.
+set port_skew_share 0.05
+set port_skew_floor 30
+set port_skew_margin 1
+set port_skew_exempt_ports {rst_n presetn scan_en}
 # Hold repair keeps 7 ps in hand: sign-off's extraction reads about 9% less wire capacitance
 # than the flow's own, and at FF its hold came out up to 1.4 ps lower than the flow's.
 set hold_margin 7

@@ -1,6 +1,6 @@
 # Checks at the end of a stage: macros from the floorplan on, supplies from the power grid
 # on, constraints after placement and at the end, the bank clock after the tree and at the
-# end. Each failure stops the stage.
+# end, the port register skew from the tree on. Each failure stops the stage.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -153,6 +153,14 @@ if {$stage in {cts final}} {
     lappend checked "bank clock"
     if {[catch {check_bank_advance Verify} message]} { lappend faults $message }
     if {[catch {check_ingress_advance Verify} message]} { lappend faults $message }
+}
+
+# Port registers: the earliest and the latest within the port register skew limit of the
+# mean at each corner, after every stage that sets its own parasitics from the tree on. The
+# metal-only change sets none, so its layout is judged at the final stage.
+if {$stage in {cts route eco final}} {
+    lappend checked "port register skew"
+    if {[catch {check_port_skew Verify} message]} { lappend faults $message }
 }
 
 foreach fault $faults {
