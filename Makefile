@@ -79,7 +79,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/verify.tcl flow/bank_clock.
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan pdn scan place spares cts route eco base metal_eco final gds picture check-floorplan check-slvt check-outline \
+.PHONY: all synth floorplan pdn scan place spares cts groute route eco base metal_eco final gds picture check-floorplan check-slvt check-outline \
     check-clocks idle-power hold-buffers handoff early signoff equiv versions ci clean FORCE
 all: gds
 
@@ -180,6 +180,16 @@ $(HASH)/final: $(RESULTS)/8_eco.odb FORCE
 $(RESULTS)/9_final.odb: $(HASH)/final
 	$(call run_stage,final,$(RESULTS)/8_eco.odb,$@)
 
+# Global-route probe of the clock tree stage's database, which feeds no later stage: overflow
+# by layer, crowded places and slack by path class before any detailed route
+$(HASH)/groute: $(RESULTS)/6_cts.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/groute.tcl checks/path_class_table.tcl)
+$(RESULTS)/6_groute.odb: $(HASH)/groute
+	$(call run_stage,groute,$(RESULTS)/6_cts.odb,$@)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/groute.log
+	@sed -n '/^Path classes: [a-z]* at/,/^Path classes: done/p' $(LOGS)/groute.log
+
+groute: $(RESULTS)/6_groute.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 scan: $(RESULTS)/4_scan.odb
