@@ -652,4 +652,51 @@ path-classes: $(if $(path_final),$(RESULTS)/9_final.odb,$(RESULTS)/5_place.odb)
 	    sed -n '/^Path classes:/,$$p' $(PATH_DIR)/$${corner}_$$check.log; \
 	done
 
-.PHONY: path-classes
+# Hold at FF in the functional mode on the final stage's own extraction against sign-off's
+# (checks/hold_compare.tcl), one session for each, side by side, then joined endpoint by
+# endpoint (checks/hold_compare.py): the 100 worst endpoints of each extraction, the slack
+# of each on both, and a verdict against a 2 ps bound. A difference over the bound is
+# reported, not failed. Sign-off's own hold figure, where its report is found, stands beside.
+HOLD_COMPARE_DIR = $(REPORTS)/hold_compare
+HOLD_COMPARE_COUNT ?= 100
+HOLD_COMPARE_BOUND ?= 2
+HOLD_COMPARE_REPORT ?= $(wildcard $(SIGNOFF_OUT)/report.json)
+
+# $(1) session, $(2) SPEF
+hold_compare_run = FLOW_TOP=$(TOP) CHECK_CORNER=FF CHECK_DEF=$(RESULTS)/final.def CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(2) \
+    CHECK_ENDPOINTS=$(HOLD_COMPARE_DIR)/$(1).tsv $(VIEWER_RUN) -threads 2 checks/hold_compare.tcl > $(HOLD_COMPARE_DIR)/$(1).log 2>&1
+
+# $(1) the flow's list, $(2) sign-off's list
+hold_compare_join = python3 checks/hold_compare.py $(1) $(2) --count $(HOLD_COMPARE_COUNT) --bound $(HOLD_COMPARE_BOUND) --corner FF \
+    $(if $(HOLD_COMPARE_REPORT),--signoff-report $(HOLD_COMPARE_REPORT) --layout $(RESULTS)/final.def)
+
+hold-compare: $(RESULTS)/9_final.odb $(SIGNOFF_RC)/SS.spef
+	@rm -rf $(HOLD_COMPARE_DIR) && mkdir -p $(HOLD_COMPARE_DIR)
+	@echo "hold-compare: two sessions at FF, logs in $(HOLD_COMPARE_DIR)"
+	@start=$$(date +%s); \
+	$(call hold_compare_run,flow,$(RESULTS)/final.spef) & flow=$$!; \
+	$(call hold_compare_run,signoff,$(SIGNOFF_RC)/FF.spef) & signoff=$$!; \
+	failed=""; wait $$flow || failed="$$failed flow"; wait $$signoff || failed="$$failed signoff"; \
+	grep -h -E '^(Hold compare|FAIL)' $(HOLD_COMPARE_DIR)/flow.log $(HOLD_COMPARE_DIR)/signoff.log; \
+	for run in $$failed; do tail -n 5 $(HOLD_COMPARE_DIR)/$$run.log; done; \
+	if [ -n "$$failed" ]; then echo "hold-compare: failed at$$failed"; exit 1; fi; \
+	echo "hold-compare: both sessions done in $$(( $$(date +%s) - $$start )) s"
+	@$(call hold_compare_join,$(HOLD_COMPARE_DIR)/flow.tsv,$(HOLD_COMPARE_DIR)/signoff.tsv) > $(HOLD_COMPARE_DIR)/report.txt || \
+	    { echo "hold-compare: the join failed"; exit 1; }
+	@cat $(HOLD_COMPARE_DIR)/report.txt
+
+# A bad input, which the join must reject by the endpoint that was changed: sign-off's list
+# with its worst endpoint removed (tests/cases/hold_compare_dropped.py)
+HOLD_COMPARE_BAD = $(HOLD_COMPARE_DIR)/bad
+hold-compare-rejects: hold-compare
+	@rm -rf $(HOLD_COMPARE_BAD) && mkdir -p $(HOLD_COMPARE_BAD)
+	@dropped=$$(python3 tests/cases/hold_compare_dropped.py $(HOLD_COMPARE_DIR)/signoff.tsv $(HOLD_COMPARE_BAD)/signoff.tsv) || exit 1; \
+	echo "hold-compare-rejects: sign-off's list without $$dropped"; \
+	if $(call hold_compare_join,$(HOLD_COMPARE_DIR)/flow.tsv,$(HOLD_COMPARE_BAD)/signoff.tsv) > $(HOLD_COMPARE_BAD)/dropped.log 2>&1; then \
+	    echo "hold-compare-rejects: the join passed sign-off's list with an endpoint removed"; exit 1; fi; \
+	grep '^hold_compare:' $(HOLD_COMPARE_BAD)/dropped.log; \
+	grep '^hold_compare:' $(HOLD_COMPARE_BAD)/dropped.log | grep -qF "$$dropped" || \
+	    { echo "hold-compare-rejects: the join failed, but not at the endpoint removed; log in $(HOLD_COMPARE_BAD)/dropped.log"; exit 1; }
+	@echo "hold-compare-rejects: the join rejected the bad input"
+
+.PHONY: path-classes hold-compare hold-compare-rejects

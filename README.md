@@ -387,6 +387,7 @@ Python 3.
 | `make GRADE=1g4 ...` | Any target above for the 1.4 GHz grade: a fresh layout in `build/flow_1g4`, its constraints (`constraints/func_1g4.sdc`, `shift_1g4.sdc`), settings (`flow/grade_1g4.tcl`), sign-off configuration (`signoff/mbp_slice_1g4.toml`) and views (`views/1g4`) |
 | `make GRADE=1g4 check-grade-match` | The grade's LEF against release 1.5's in size and pins, its bump map and its supply wires against the 1.25 GHz grade's; its `make signoff` builds that grade first (`make grade-ref`) |
 | `make path-classes` | Worst setup and hold slack by path class, at SS and FF, on sign-off's extraction or (`PATH_STAGE=place`) on the placed layout |
+| `make hold-compare` | Hold at FF, endpoint by endpoint, on the final stage's extraction against sign-off's: the 100 worst endpoints of each, the largest and mean difference, and a verdict against a 2 ps bound |
 | `make frozen-count-cases` | Sign-off's `frozen` on two small cases of release 1.4's layout, to show how it counts added cells |
 
 Each own check has a target ending in `-rejects` that shows it failing on a bad input.
