@@ -1,14 +1,32 @@
 # mbp_slice: synthesis and the physical flow, stage by stage. A stage runs again only when
 # the content of one of its inputs has changed, not its date.
 
-# Speed grade: 1g25, the 1.25 GHz grade of release 1.5 (the default), or 1g4, the 1.4 GHz
-# grade, laid out afresh from the same RTL in a build folder of its own, with its own
-# constraints, grade settings (FLOW_GRADE_TCL, read after flow/settings.tcl), sign-off
-# configuration and views
+# Layout configuration: 1g25, the 1.25 GHz grade of release 1.5 (the default); 1g4, the
+# 1.4 GHz grade; or compact, the area-recovery derivative at 1.25 GHz in 80% of the grades'
+# die area. The last two are laid out afresh from the same RTL, each in a build folder of
+# its own, with its own settings (FLOW_GRADE_TCL, read after flow/settings.tcl), sign-off
+# configuration and views; the 1.4 GHz grade also has its own constraints.
 GRADE ?= 1g25
 FLOW_GRADE_TCL :=
 SIGNOFF_DEFINES :=
-ifeq ($(GRADE),1g4)
+# Starting utilization that the outline checks hold the floorplan to, in percent
+SPEC_UTILIZATION := 52
+ifeq ($(GRADE),compact)
+HOLD_CONFIG ?= signoff/mbp_slice_compact.common.toml
+FLOW_BUILD ?= build/flow_compact
+SIGNOFF_CONFIG ?= signoff/mbp_slice_compact.toml
+IDLE_CONFIG ?= signoff/mbp_slice_compact_idle.toml
+ECO_BASE_COMMIT ?=
+VIEWS_DIR ?= views/compact
+CHECKS_BUILD ?= build/checks_compact
+PICTURE ?= doc/layout_compact.png
+POWER_SOURCES ?= signoff/mbp_slice_compact.power.toml
+FLOW_GRADE_TCL := flow/compact.tcl
+SPEC_UTILIZATION := 65
+# The 1.25 GHz grade's final layout, whose pins and pin order the derivative keeps
+GRADE_REF_BUILD ?= build/flow
+SIGNOFF_DEFINES := -D ref=$(GRADE_REF_BUILD)
+else ifeq ($(GRADE),1g4)
 DESIGN ?= signoff/mbp_slice_1g4.json
 HOLD_CONFIG ?= signoff/mbp_slice_1g4.common.toml
 FLOW_BUILD ?= build/flow_1g4
@@ -24,9 +42,9 @@ FLOW_GRADE_TCL := flow/grade_1g4.tcl
 GRADE_REF_BUILD ?= build/flow
 SIGNOFF_DEFINES := -D ref=$(GRADE_REF_BUILD)
 else ifneq ($(GRADE),1g25)
-$(error GRADE is 1g25 or 1g4, not $(GRADE))
+$(error GRADE is 1g25, 1g4 or compact, not $(GRADE))
 endif
-export FLOW_GRADE_TCL
+export FLOW_GRADE_TCL SPEC_UTILIZATION
 
 DESIGN ?= design.json
 DEPTH ?= 14
@@ -540,10 +558,33 @@ check-views-rejects: $(RESULTS)/9_final.odb $(SIGNOFF_RC)/SS.spef
 
 # Small copies of the 1.25 times drop maps for the documents
 IR_PICTURE_WIDTH ?= 700
+IR_PICTURE_SUFFIX = $(if $(filter compact,$(GRADE)),_compact)
 ir-pictures:
 	@test -f $(FLOW_BUILD)/ir/VDD_1.25.png -a -f $(FLOW_BUILD)/ir/VSS_1.25.png || { echo "ir-pictures: run make ir first"; exit 1; }
-	convert $(FLOW_BUILD)/ir/VDD_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vdd_1.25.png
-	convert $(FLOW_BUILD)/ir/VSS_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vss_1.25.png
+	convert $(FLOW_BUILD)/ir/VDD_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vdd_1.25$(IR_PICTURE_SUFFIX).png
+	convert $(FLOW_BUILD)/ir/VSS_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vss_1.25$(IR_PICTURE_SUFFIX).png
+
+# Drop estimate of the grid before any routed run: make ir's solver on the clock tree
+# stage's layout, with each instance's power taken by name from the 1.25 GHz grade's
+# sign-off power report, an instance that report lacks priced at the mean of its cell, and
+# all of it scaled to GRID_ESTIMATE_MW (flow/grid_power_estimate.py)
+GRID_ESTIMATE = $(FLOW_BUILD)/grid_estimate
+GRID_ESTIMATE_REF_BUILD ?= $(if $(GRADE_REF_BUILD),$(GRADE_REF_BUILD),$(FLOW_BUILD))
+GRID_ESTIMATE_REF = $(GRID_ESTIMATE_REF_BUILD)/power_run/power/instances.tsv
+GRID_ESTIMATE_MW ?= 58.33
+grid-estimate: $(RESULTS)/6_cts.odb
+	@mkdir -p $(GRID_ESTIMATE) $(LOGS)
+	@test -s $(GRID_ESTIMATE_REF) || env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory GRADE=1g25 \
+	    FLOW_BUILD=$(GRID_ESTIMATE_REF_BUILD) $(GRID_ESTIMATE_REF) > $(LOGS)/grid_estimate_ref.log 2>&1 || \
+	    { tail -n 20 $(LOGS)/grid_estimate_ref.log; exit 1; }
+	@FLOW_TOP=$(TOP) FLOW_IN=$(RESULTS)/6_cts.odb FLOW_DEF=$(GRID_ESTIMATE)/6_cts.def $(PNR_RUN) flow/write_def.tcl \
+	    > $(LOGS)/grid_estimate_def.log 2>&1 || { tail -n 20 $(LOGS)/grid_estimate_def.log; exit 1; }
+	@python3 flow/grid_power_estimate.py $(GRID_ESTIMATE_REF) $(GRID_ESTIMATE)/6_cts.def $(GRID_ESTIMATE)/power.tsv $(GRID_ESTIMATE_MW)
+	@FLOW_TOP=$(TOP) IR_DEF=$(GRID_ESTIMATE)/6_cts.def IR_BUMPS=$(RESULTS)/bumps.csv IR_POWER=$(GRID_ESTIMATE)/power.tsv \
+	    IR_OUT=$(GRID_ESTIMATE) IR_SCALES="1.0 1.25" IR_POWER_FACTOR=1.0 $(VIEWER_RUN) -threads 1 checks/ir.tcl \
+	    > $(LOGS)/grid_estimate.log 2>&1; status=$$?; grep -E '^IR' $(LOGS)/grid_estimate.log; exit $$status
+
+.PHONY: grid-estimate
 
 picture: $(RESULTS)/5_place.odb
 	@mkdir -p $(dir $(PICTURE))
@@ -559,8 +600,8 @@ SIGNOFF_JOBS ?= 8
 # the committed views equal to the ones just built. The Liberty check runs beside the
 # sign-off command, and the marker check reads its drc report. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-slvt check-outline check-clocks check-spares idle-power xcheck check-assertions scan-flush drc-pins \
-    $(if $(filter 1g4,$(GRADE)),check-grade-match)
-signoff: $(RESULTS)/final.gds $(if $(filter 1g4,$(GRADE)),grade-ref)
+    $(if $(filter 1g4,$(GRADE)),check-grade-match) $(if $(filter compact,$(GRADE)),check-floorplan)
+signoff: $(RESULTS)/final.gds $(if $(filter 1g4 compact,$(GRADE)),grade-ref)
 	$(MAKE) -j 2 ir $(SIGNOFF_RC)/SS.spef
 	$(MAKE) handoff
 	@mkdir -p $(LOGS)
@@ -622,9 +663,9 @@ check-grade-match-rejects: $(RESULTS)/9_final.odb grade-ref
 	@echo "check-grade-match-rejects: the check rejected all three bad inputs"
 
 # The 1.25 GHz grade's final layout in its own build folder, built by its own make, which
-# the grade's [frozen] and grid compare read
+# the 1.4 GHz grade's [frozen] and grid compare and the compact derivative's [frozen] read
 grade-ref:
-	@test "$(GRADE)" = 1g4 || { echo "grade-ref: a target of GRADE=1g4"; exit 1; }
+	@test "$(GRADE)" = 1g4 -o "$(GRADE)" = compact || { echo "grade-ref: a target of GRADE=1g4 or GRADE=compact"; exit 1; }
 	@mkdir -p $(LOGS)
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory GRADE=1g25 FLOW_BUILD=$(GRADE_REF_BUILD) \
 	    $(GRADE_REF_BUILD)/9_final.odb > $(LOGS)/grade_ref.log 2>&1 || { tail -n 20 $(LOGS)/grade_ref.log; exit 1; }

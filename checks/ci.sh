@@ -68,6 +68,11 @@ signoff_only() {
     signoff run signoff/mbp_slice.toml --only "$groups" --out "$out" -j 8
 }
 
+# The compact derivative is laid out beside the 1.25 GHz grade's steps, in a build folder of
+# its own, and its checks wait for it further down
+make GRADE=compact gds > "$LOG_DIR/compact_layout.log" 2>&1 &
+compact_layout=$!
+
 step function signoff_only lock,design,bench,coverage,mutants build/signoff/ci_function
 step flow make place
 step floorplan make check-floorplan
@@ -127,6 +132,28 @@ step grade_spares make GRADE=1g4 check-spares
 step grade_scan_flush make GRADE=1g4 scan-flush
 step grade_match make GRADE=1g4 check-grade-match GRADE_MATCH_VIEWS=views/1g4
 step grade_match_rejects make GRADE=1g4 check-grade-match-rejects GRADE_MATCH_VIEWS=views/1g4
+
+# The compact derivative: the same RTL and constraints as the 1.25 GHz grade in 80% of its
+# die area. Its layout ran beside the steps above; then the checks of its placed and final
+# layout, and sign-off's frozen check of its ports and pin order against the 1.25 GHz grade's
+# final layout.
+compact_layout_done() {
+    local status=0
+    wait "$compact_layout" || status=$?
+    cat "$LOG_DIR/compact_layout.log"
+    return $status
+}
+step compact_flow compact_layout_done
+step compact_floorplan make GRADE=compact check-floorplan
+step compact_outline make GRADE=compact check-outline
+step compact_outline_rejects_square_die rejects "FAIL outline_aspect" make GRADE=compact check-outline CHECK_EDIT=tests/faults/outline_square.tcl
+step compact_slvt make GRADE=compact check-slvt
+step compact_path_classes make GRADE=compact PATH_STAGE=place path-classes
+step compact_equivalence make GRADE=compact equiv
+step compact_spares make GRADE=compact check-spares
+step compact_scan_flush make GRADE=compact scan-flush
+step compact_pin_order signoff run signoff/mbp_slice_compact.toml --only frozen -D build=build/flow_compact -D ref=build/flow \
+    --out build/signoff/ci_frozen_compact -j 4
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -30,8 +30,9 @@ proc judge {name ok detail} {
     }
 }
 
-# Targets of the specification
-set spec_utilization 0.52
+# Targets of the specification: the starting utilization is the configuration's (make's
+# SPEC_UTILIZATION, in percent)
+set spec_utilization [expr {$::env(SPEC_UTILIZATION) / 100.0}]
 set spec_aspect 1.6
 set spec_top_signal_layer M7
 set spec_chains 9
@@ -87,7 +88,9 @@ foreach bank $banks {
     if {$orientation ni {R0 MY}} { lappend bad_orientation "[$bank getName] $orientation" }
     lassign [$bank getLocation] x y
     if {$y % round($bank_grid_y * $dbu) != 0 || $x % round($bank_grid_x * $dbu) != 0} { lappend off_grid [$bank getName] }
-    if {[$bank getBBox] ne "" && abs([um [[$bank getBBox] yMax]] - $core_top) < 1e-3} { incr north_row }
+    if {[$bank getBBox] ne "" && [um [[$bank getBBox] yMax]] <= $core_top + 1e-6 && [um [[$bank getBBox] yMax]] > $core_top - $bank_grid_y} {
+        incr north_row
+    }
 }
 set outside {}
 set overlapping {}
@@ -108,7 +111,7 @@ judge bank_inside [expr {![llength $outside]}] [expr {[llength $outside] ? "outs
 judge bank_overlap [expr {![llength $overlapping]}] [expr {[llength $overlapping] ? "overlapping: [join $overlapping {, }]" : "no two overlap"}]
 judge bank_orientation [expr {![llength $bad_orientation]}] [expr {[llength $bad_orientation] ? [join $bad_orientation ", "] : "all R0 or MY, none turned by 90 degrees"}]
 judge bank_grid [expr {![llength $off_grid]}] [expr {[llength $off_grid] ? "off the M4 track grid: [join $off_grid {, }]" : "origins on the M4 track and placement grid"}]
-judge bank_north [expr {$north_row == ($depth + 1) / 2}] "$north_row banks flush with the core's north edge"
+judge bank_north [expr {$north_row == ($depth + 1) / 2}] "$north_row banks flush with the core's north edge, on the M4 grid"
 
 # Pins face their channel: mirrored banks east, the others west, and every MY bank has an
 # R0 bank across a channel of about bank_channel

@@ -1,6 +1,7 @@
 # Outline and utilization of a placed or final DEF against the specification: a 1.6:1
-# rectangle with its long edges north and south, sized for 52% starting utilization, that
-# is the synthesized cells, with flops counted as their scan twins, and the banks over the
+# rectangle with its long edges north and south, and the starting utilization that make's
+# SPEC_UTILIZATION gives (52% for the grades, about 65% for the compact derivative), that is
+# the synthesized cells, with flops counted as their scan twins, and the banks over the
 # core. Prints one line a check and exits 1 if any fails.
 
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
@@ -26,7 +27,7 @@ proc judge {name ok detail} {
 }
 
 set spec_aspect 1.6
-set spec_utilization 52.0
+set spec_utilization $::env(SPEC_UTILIZATION)
 set aspect_tolerance 0.005
 set utilization_tolerance 1.0
 
@@ -36,6 +37,7 @@ set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge outline_aspect [expr {abs($aspect / $spec_aspect - 1) <= $aspect_tolerance}] \
     [format "die %.3f x %.3f um, %.4f:1 against %.1f:1" [um [$die dx]] [um [$die dy]] $aspect $spec_aspect]
+puts [format "NOTE die area %.1f um2, core area %.1f um2" [expr {[um [$die dx]] * [um [$die dy]]}] [expr {[um [$core dx]] * [um [$core dy]]}]]
 judge outline_long_edges [expr {[$die dx] > [$die dy]}] "long edges [expr {[$die dx] > [$die dy] ? {north and south} : {east and west}}]"
 
 # Starting utilization, from the synthesized netlist's instances and the masters they had

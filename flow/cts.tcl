@@ -81,7 +81,30 @@ dict for {group members} $groups {
 }
 set clock_port [$block findBTerm clk]
 set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
-set trunk [add_buffer $bank_clock_buffer bank_clock_trunk [expr {[$port_box xMin] / double($dbu)}] \
+set trunk_x [expr {[$port_box xMin] / double($dbu)}]
+if {$bank_clock_trunk_in_channel} {
+    # Gaps between the north row's banks, wider than their keep-outs
+    set north {}
+    foreach {inst gate} $banks {
+        set box [$inst getBBox]
+        if {[$box yMax] == [tcl::mathfunc::max {*}[lmap {other other_gate} $banks { [$other getBBox] yMax }]]} {
+            lappend north [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+    set north [lsort -real -index 0 $north]
+    set best ""
+    foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
+        set gap_west [lindex $left 1]
+        set gap_east [lindex $right 0]
+        if {$gap_east - $gap_west <= 2 * [lindex $bank_halo 0] + 1.0} continue
+        set centre [expr {($gap_west + $gap_east) / 2.0}]
+        if {$best eq "" || abs($centre - $trunk_x) < abs($best - $trunk_x)} { set best $centre }
+    }
+    if {$best eq ""} { error "Clock: no channel between the north banks for the bank clock trunk" }
+    puts [format "Clock: bank clock trunk in the channel at x = %.1f um, %.1f um from the clock pin" $best [expr {abs($best - $trunk_x)}]]
+    set trunk_x $best
+}
+set trunk [add_buffer $bank_clock_buffer bank_clock_trunk $trunk_x \
     [expr {[[$block getCoreArea] yMax] / double($dbu)}] [lmap {buffer members} $group_buffers { $buffer findITerm A }]]
 [$trunk findITerm A] connect [$clock_port getNet]
 global_connect

@@ -43,8 +43,14 @@ if {abs($core_margin / ($bank_grid_y * 45) - round($core_margin / ($bank_grid_y 
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set a $die_aspect
 set m $core_margin
-set die_height [expr {(2*$m*(1+$a) + sqrt(4*$m*$m*(1+$a)*(1+$a) - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
-set rows [expr {int(round(($die_height - 2*$m) / $row_height / 8.0)) * 8}]
+if {$outline_rows > 0} {
+    # A fixed outline of outline_rows rows. Its core top need not meet the M4 track grid,
+    # so the north banks stand on the grid just below it.
+    set rows $outline_rows
+} else {
+    set die_height [expr {(2*$m*(1+$a) + sqrt(4*$m*$m*(1+$a)*(1+$a) - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
+    set rows [expr {int(round(($die_height - 2*$m) / $row_height / 8.0)) * 8}]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2*$m}]
 set core_width [snap_down [expr {$a * $die_height - 2*$m}] $site_width]
@@ -57,9 +63,13 @@ set core_box [$block getCoreArea]
 set core_lx [um [$core_box xMin]]
 set core_ux [um [$core_box xMax]]
 set core_uy [um [$core_box yMax]]
+set starting [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% utilization" \
-    $die_width $die_height $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $die_width $die_height $core_width $core_height [expr {100.0 * $starting}]]
+if {abs($starting - $utilization) > 0.01} {
+    error [format "Floorplan: starting utilization %.1f%% is more than a point from the %.0f%% aimed at" \
+        [expr {100.0 * $starting}] [expr {100.0 * $utilization}]]
+}
 
 # Banks
 # Level order follows the numbers in the instance path (group, then bank). Levels snake
@@ -76,7 +86,7 @@ proc compare_levels {first second} {
 set banks [lsort -command compare_levels $banks]
 set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
-set north_y [expr {$core_uy - $bank_height}]
+set north_y [snap_down [expr {$core_uy - $bank_height}] $bank_grid_y]
 set south_y [expr {$north_y - $bank_height - $bank_gap_y}]
 set columns [expr {([llength $banks] + 1) / 2}]
 set column_x {}

@@ -50,6 +50,9 @@ set bank_channel 12.0
 set bank_gap_y 0.96
 set bank_halo {2.16 2.16}
 set tap_distance 25
+# A fixed outline of this many core rows, with the die width from die_aspect; 0 sizes the
+# outline from the utilization above instead
+set outline_rows 0
 
 # Pins
 set pin_layer M5
@@ -121,6 +124,9 @@ set bank_clock_advance 70
 set bank_clock_window {60 80}
 set bank_clock_tolerance 4
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
+# With this set, the bank clock trunk stands in the channel between north banks nearest the
+# clock pin, rather than under the pin, where a bank may stand
+set bank_clock_trunk_in_channel 0
 set bank_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set bank_clock_gate ICGx8DC_ASAP7_75t_L
 set bank_clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
