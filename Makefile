@@ -564,6 +564,13 @@ ir-pictures:
 	convert $(FLOW_BUILD)/ir/VDD_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vdd_1.25$(IR_PICTURE_SUFFIX).png
 	convert $(FLOW_BUILD)/ir/VSS_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vss_1.25$(IR_PICTURE_SUFFIX).png
 
+# Current of each bump at the workload's power, each instance drawing from the nearest bump
+# of each rail (checks/bump_currents.py), from the power run of make ir
+bump-currents: $(IR_POWER)
+	@python3 checks/bump_currents.py $(RESULTS)/bumps.csv $(RESULTS)/final.def $(IR_POWER) --lef $(wordlist 2,99,$(GDS_LEFS))
+
+.PHONY: bump-currents
+
 # Drop estimate of the grid before any routed run: make ir's solver on the clock tree
 # stage's layout, with each instance's power taken by name from the 1.25 GHz grade's
 # sign-off power report, an instance that report lacks priced at the mean of its cell, and

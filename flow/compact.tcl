@@ -23,3 +23,13 @@ set bank_channel 13.8
 # their write pins' hold 5 ps and saves hold buffers in the channels.
 set bank_clock_trunk_in_channel 1
 set bank_clock_advance 75
+
+# Power
+# The first routed layout drew 58.63 mW on the workload's window against 58.03 mW in the
+# 1.25 GHz grade, 0.35 mW of it in a register tree of 519 buffers against 412, and 0.2 mW in
+# repair buffers, since placement spread the logic up the channels for 4% more wire than
+# the grade. A placement density of 0.70 keeps the logic closer together, and a slew aim of
+# 50 ps at the register clock pins, against sign-off's 60 ps limit at TT where the tree
+# read 25 ps, lets the tree builder use fewer, larger clusters: 58.03 mW, wire 302,139 um.
+set place_density 0.70
+set cts_max_slew 50

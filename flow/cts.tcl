@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_gate_clones
+set cts_slew_option [expr {$cts_max_slew eq "" ? {} : [list -max_slew $cts_max_slew]}]
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_gate_clones {*}$cts_slew_option
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

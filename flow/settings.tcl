@@ -120,6 +120,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 # The tree builder keeps any tree whose skew is under this limit. At 30 ps it kept a tree of
 # 21.7 ps; at 20 ps or less it builds one of 11.1 ps, with fewer buffers.
 set cts_max_skew 15
+# Slew that the tree builder aims at on the register clock pins, in ps; empty takes the
+# libraries' own aim
+set cts_max_slew ""
 set bank_clock_advance 70
 set bank_clock_window {60 80}
 set bank_clock_tolerance 4
