@@ -428,7 +428,8 @@ the same run as its placement. Its rows are G1 to G14.
        bound passes the flow and fails ``clocks``.
      - major
      - The grade bounds the mean at 31 ps, 3 ps more than the word's spread under the
-       limit. The check still judges the mean at SS.
+       limit. Since release 1.7 the flow also judges the earliest and latest port register
+       at SS and FF (C7).
      - ``clocks`` (``port_skew/func/SS/clk`` 25.9 ps, at most 35.7)
    * - G3
      - Hold at FF (+5.8 ps in the baseline) lies under the flow's own 7 ps margin, with 289
@@ -436,7 +437,8 @@ the same run as its placement. Its rows are G1 to G14.
        worse.
      - major
      - The grade's hold margin is 10 ps: +8.7 ps at FF for 402 more cells, setup unchanged.
-       The ECO and final stages still read one SPEF for both corners.
+       The ECO and final stages read one SPEF for both corners, which in this kit gives the
+       same slack as one for each (C11).
      - ``slack`` (hold +8.7 ps at FF), Runs, release 1.6
    * - G4
      - The banks' 70 ps clock advance might not fit the shorter period.
@@ -507,9 +509,134 @@ the same run as its placement. Its rows are G1 to G14.
      - The release's figures come from one ``make GRADE=1g4 signoff`` on a fresh clone.
      - Runs, release 1.6
 
+The compact derivative's floorplan, grid calculation and closure plan, with the baseline's
+placed and global-route results, were reviewed once by reading, independently of their
+author, before any detailed route of the derivative. Its rows are C1 to C17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The drop estimate ran on the placed layout, without the clock tree, and was never
+       checked against a measured drop: in the 1.25 GHz grade both worst points are
+       clock cells.
+     - blocker
+     - On the 1.25 GHz grade's placed layout the method read 1.31% on VSS against 1.64%
+       routed, so the estimate now runs on the clock tree stage's layout (``make
+       grid-estimate``: 1.83% at 1.25 times) and a quarter was allowed on top. The released
+       layout reads 2.32% at 1.25 times, more than the estimate of its own tree (1.72%),
+       since the final tree's larger clusters were priced at their cells' mean power.
+     - ``make ir``, ``ir``
+   * - C2
+     - The case for 14 um channels is weak: the junction spot only moved channel, and the
+       east strip's width went to it.
+     - minor
+     - 13.8 um channels (13.95 um on the bank grid), 1.9 um over the 12.1 um that the wires
+       need, which keeps the north pins at five tracks.
+     - ``make check-floorplan``, ``make groute``
+   * - C3
+     - The north pins fell to 0.192 um, the four-track minimum, and eight of them stand on
+       tracks that touch an M5 strap's edge.
+     - major
+     - 0.240 um pitch. The pins are not moved off the strap tracks; detailed routing
+       connects every one of them with no violation.
+     - ``routing``, ``drc``
+   * - C4
+     - ``clk`` stands over a bank, so the bank clock trunk was legalized 19.3 um away, in
+       the north band beyond the last bumps.
+     - minor
+     - The trunk stands in the channel nearest the pin (x = 73.4 um).
+     - ``make check-clocks``, ``clocks``
+   * - C5
+     - The north banks stand 42 nm below the core top.
+     - remark
+     - None needed: rows and taps are whole, the bank pins are on M4 tracks, and nothing is
+       drawn in the gap.
+     - ``make check-floorplan``, ``drc``
+   * - C6
+     - The placer may put the ingress unit in either south corner, and the update loop
+       lost 22 ps of setup at global route when it went east.
+     - major
+     - A region that held the unit to the band's western half made the router's region a
+       fence: the rest of the logic stayed out, the unit piled up at its edge and the
+       global route overflowed by 1,001 tracks, so it was dropped. The released layout's
+       loop meets setup by 68.9 ps at SS on sign-off's extraction.
+     - ``slack``, ``make path-classes``
+   * - C7
+     - Port register skew is judged only as the event register's mean advance.
+     - major
+     - The flow judges the earliest and latest port register at SS and FF in every
+       configuration, 1 ps inside sign-off's limit.
+     - ``clocks`` (port skew 31.2 ps of 40), ``tests/faults/port_register_late.tcl``
+   * - C8
+     - The halos and the east strip's room.
+     - remark
+     - None needed.
+     - ``make check-floorplan``
+   * - C9
+     - M9 straps between the bundles take the M9 that the top may route over the block,
+       and buy little.
+     - major
+     - Left out: the grid keeps the grades' straps.
+     - ``grid``, ``ir``
+   * - C10
+     - Bump current is given only as an average, and the feed points are uneven.
+     - minor
+     - Each bump's current at the peak, by a nearest-bump split, is in the specification
+       and the integration notes. No bump rating is given to the block.
+     - ``make bump-currents``
+   * - C11
+     - Hold buffers at the bank pins land in the crowded channels; the ECO and final
+       stages read one extraction for both corners.
+     - major
+     - Banks 75 ps ahead. The flow's and sign-off's extractions were compared endpoint by
+       endpoint: three of 117 differ by more than 2 ps at FF, up to 4.4 ps, and the gap is
+       between the two extractors, since this kit has one set of rules for both corners.
+     - ``make hold-compare``, ``slack`` (+4.6 ps at FF)
+   * - C12
+     - The plan had no item for peak power, idle power or SLVT.
+     - major
+     - Measured on the first routed layout: the peak missed 58.33 mW by 0.30 mW and was
+       closed by the placement density and the tree's slew aim (58.03 mW).
+     - ``power``, ``make idle-power``, ``make check-slvt``
+   * - C13
+     - No pending row for the derivative's M4.S.2 markers at the bank pins.
+     - major
+     - The row is in the pending list, with the count of the first whole sign-off runs.
+     - ``drc``, ``make drc-pins``
+   * - C14
+     - Antenna rules are not checked.
+     - remark
+     - None possible: the kit has no antenna rules, as in the grades.
+     - ``antenna`` (N/A)
+   * - C15
+     - The placed netlist is not the synthesized one, so equivalence and spares must be
+       judged on the routed layout.
+     - remark
+     - They are.
+     - ``equiv``, ``rtl``, ``make check-spares``
+   * - C16
+     - Small errors in the plan's figures (432 rows give 23,410 um2; the crowded-places
+       report was empty).
+     - remark
+     - Corrected in the specification and the run record.
+     - Runs, release 1.7
+   * - C17
+     - The new pin pitches and the bump map change what the fabric and the package see.
+     - major
+     - The integration notes give the new positions, pitches and bump currents. No
+       agreement with the chip's integrator is recorded.
+     - Integration notes, The compact derivative
+
 Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
 r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
 ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as
 the sign-off command's fault in the pending list (Runs, r08 to r14). The 1.4 GHz grade's
-whole sign-off (Runs, release 1.6) ends the same way on its own configuration's row. The
-block is therefore not signed off.
+whole sign-off (Runs, release 1.6) and the compact derivative's (Runs, release 1.7) end
+the same way on their own configurations' rows. The block is therefore not signed off.

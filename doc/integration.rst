@@ -336,3 +336,61 @@ corner a session, as for the other grade. The APB budgets, ``pclk`` and the regi
 crossing are unchanged; ``clk`` must still run at least five times as fast as ``pclk``.
 The grade's peak on the workload is 65.5 mW at TT against 58.0 mW, on the same grid and
 bumps (specification, The 1.4 GHz grade).
+
+The compact derivative
+----------------------
+
+The derivative is the 1.25 GHz grade's block in 80% of its area, for a slice that must
+fit a smaller place in the chip (specification, The compact derivative). Its function,
+registers, clocks, resets, scan, APB side, port budgets and pin order are those of the
+1.25 GHz grade, so the fabric, the APB bus and the tester see the same block. Its
+outline, pin positions, bump map, LEF, Liberty models, GDS, netlist, SPEF and spare map
+are its own, in ``views/compact`` and ``build/flow_compact/handoff``.
+
+.. list-table:: What the top sees differently
+   :header-rows: 1
+
+   * - Item
+     - 1.25 GHz grade
+     - Compact derivative
+   * - Outline
+     - 214.272 x 133.920 um
+     - 191.376 x 119.610 um
+   * - South pins, 292 in the same order
+     - M5, 0.672 um pitch, first pin (``ev_valid``) at x = 9.372 um
+     - M5, 0.624 um pitch, first pin at x = 4.908 um
+   * - North APB and scan pins, 102 in the same order
+     - M5, 0.480 um pitch
+     - M5, 0.240 um pitch, from x = 164.124 um to 188.364 um
+   * - ``clk``, ``rst_n``
+     - at the north centre
+     - at the north centre, x = 95.676 um
+   * - Bumps inside the die
+     - 12: columns at x = 25, 75, 125, 175 um, rows at y = 25, 75, 125 um
+     - 8: the same columns, rows at y = 25 and 75 um
+   * - Supply straps and M9 over the block
+     - M9 bundles under the bump columns; the top may route on M9 between them
+     - the same
+   * - Mean ``clk`` arrival at the registers, SS
+     - 241.0 ps
+     - 247.0 ps
+   * - Hold inside the block at FF
+     - +5.9 ps
+     - +4.6 ps
+   * - Peak power on the workload window, idle
+     - 58.03 mW, 3.47 mW
+     - 58.03 mW, 3.36 mW
+
+The fabric that abuts the derivative must place its own pins at the new pitch, in the
+same order; ``views/compact/mbp_slice_pins.csv`` gives every pin's place. The package
+must put its bumps on the same 50 um grid: the die takes eight of them, four a rail, and
+its north-most 45 um lies beyond the last row. With the same peak current on a third
+fewer bumps, the north row's middle bumps carry up to 45 mA at the peak by a
+nearest-bump split, against 24 mA in the grades (specification, Bumps and the north
+band), and the package's rating per bump must allow for it. The block's own drop is
+1.86% at the peak on its worst rail and 2.32% at 1.25 times, which leaves 0.68 points of
+the 3% budget to the package and bumps, against 0.95 in the grades.
+
+Use the derivative's own Liberty models and LEF, never the grades': its clock arrivals,
+port register placement and pin positions differ even though the budgets are the same.
+``make GRADE=compact handoff`` writes them one corner a session, as for the grades.

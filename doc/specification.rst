@@ -1195,8 +1195,317 @@ clock trunk on the north edge) is 1.96% at the grade's peak against 2.4%, and 2.
 1.25 times it against 3%. The 1.25 times point covers a stream that writes every bank at
 this clock (about 73 mW, from release 1.2's 64.8 mW at 0.8 ns).
 
+The compact derivative
+----------------------
+
+The chip's floorplan also takes a derivative slice in at most 80% of the grades' die
+area. It is the same block at 1.25 GHz: release 1.5's RTL, HOLD included, the same
+netlist (synthesis gives the same file), clocks, constraints, port budgets, pin edges and
+pin order, and the same testbench. The grades' pictures show about a quarter of their die,
+east of the banks and north of the egress, with no cells, and the derivative gives most of
+it back. It is a new layout in an outline of its own, with its own pin positions, bump
+map, floorplan and views. ``make GRADE=compact`` builds it in ``build/flow_compact`` with
+the settings of ``flow/compact.tcl``, read after ``flow/settings.tcl``, and its sign-off
+configuration is ``mbp_slice_compact`` with views under ``views/compact``.
+
+.. list-table:: What differs from the 1.25 GHz grade
+   :header-rows: 1
+
+   * - Item
+     - 1.25 GHz grade
+     - Compact derivative
+   * - Die
+     - 214.272 x 133.920 um, 28,695.3 um2
+     - 191.376 x 119.610 um, 22,890.5 um2 (79.8%)
+   * - Core, 2.16 um inset
+     - 209.952 x 129.600 um, 480 rows
+     - 187.056 x 115.290 um, 427 rows
+   * - Starting utilization
+     - 51.8%
+     - 65.2%
+   * - South pins (292, same order)
+     - 0.672 um pitch
+     - 0.624 um pitch
+   * - North APB and scan pins (102, same order)
+     - 0.480 um pitch
+     - 0.240 um pitch
+   * - Bumps
+     - 12, three rows
+     - 8, two rows
+   * - Bank channels
+     - 12 um
+     - 13.8 um (13.95 um on the bank grid)
+   * - Bank clock trunk
+     - under the clock pin, legalized beside it
+     - in the channel nearest the clock pin (x = 73.4 um)
+   * - Banks' clock advance at SS
+     - 70 ps
+     - 75 ps
+   * - Placement density, tree builder's slew aim
+     - 0.60, the libraries' own
+     - 0.70, 50 ps
+   * - LEF, Liberty, SPEF, GDS, scan order, spare map
+     - ``views``
+     - ``views/compact``
+
+The function, registers, clocks, resets, modes, port budgets, uncertainties, derates,
+port drivers and loads, Vt rules, spare-cell rule, full scan with nine chains, the
+banks' arrangement in two rows of seven columns, and the straps of the power grid are
+those of the 1.25 GHz grade. Sign-off's ``frozen`` holds the ports and the pin order to
+that grade's final DEF, so the fabric sees the same order at a new pitch.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 427 rows of 0.27 um and the 2.16 um margin high, 1.6 times that wide on the
+site grid: 191.376 x 119.610 um, 79.8% of the grades' die. In the grades the core top sits
+on a multiple of eight rows, where the M4 tracks and rows meet, so that banks flush with
+it have their pins on track. No multiple of eight rows gives 79% to 80% at 1.6:1 (424
+rows give 22,582 um2 and 432 give 23,410 um2), so the north banks stand on the M4 grid
+42 nm below the core top, inside their own halo. ``make GRADE=compact check-outline``
+holds the ratio, reports the areas and the starting utilization of 65.2% (4,239 um2 of
+cells with scan flip-flops and 9,831 um2 of banks on 21,566 um2 of core).
+
+The pins keep the grades' rule. The 292 fabric pins spread evenly over the south edge on
+M5 tracks, now at 0.624 um. The 102 APB and scan pins fill the north edge between the bank
+block's east end and the die's north-east corner, at 0.240 um (five M5 tracks), and
+``clk`` and ``rst_n`` stay at the centre of the north edge. With 14 um channels the APB
+pitch fell to four tracks (0.192 um), so the channels are 13.8 um.
+
+Bumps and the north band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump rule is the grades': a 50 um grid whose first site is 25 um in from the
+south-west corner on both axes, columns alternating VDD and VSS from the west. At
+119.6 um of height only the rows at y = 25 and 75 um fall on the die, so the derivative
+has eight bumps against the grades' twelve, four a rail, and the north-most 45 um of the
+die lies beyond the last row. The pads of that row end at y = 85 um, and the core runs on
+to 117.45 um: most of the north row of banks, the block's largest load, lies in this band.
+
+Each instance draws from the nearest bump of each rail to first order (``make
+bump-currents``). At the peak on the workload's window, 58.03 mW or 82.9 mA a rail:
+
+.. list-table:: Bump currents at the peak, nearest-bump split (mA)
+   :header-rows: 1
+
+   * - Column x (um)
+     - Rail
+     - South row, y = 25 um
+     - North row, y = 75 um
+   * - 25
+     - VDD
+     - 6.4
+     - 23.6
+   * - 75
+     - VSS
+     - 12.2
+     - 45.4
+   * - 125
+     - VDD
+     - 10.4
+     - 42.6
+   * - 175
+     - VSS
+     - 4.6
+     - 20.7
+
+The same split gives the 1.25 GHz grade 23.8 mA on its busiest bump, so the north row's
+two middle bumps carry nearly twice the grades' worst. The grid's own solver shares each
+load between several bumps by resistance, which this split does not model.
+
+Power grid
+~~~~~~~~~~
+
+The grid was sized once for this outline, before the first routed run, with the 1.25
+times margin:
+
+- Each rail carries 104 mA at 1.25 times the 58.33 mW that the derivative may draw, 26 mA
+  a bump on average, against 17 mA a bump in the grades. VDD is fed at 91 via arrays and
+  VSS at 105, about 1.1 and 1.0 mA an array.
+- M8 and M9 straps are already the densest that the deck allows, 2 um at a 3 um pitch
+  (Straps), so the outline changes only how many there are.
+- The north band: at 1.25 times the peak the north row of banks draws about 40 mA a rail,
+  31 mA of it north of the pads. It rises on the two bundles of its rail, 28 um of M9 at
+  0.401 ohm a square: 0.46 ohm over 32 um, and a load spread along a strap fed from one
+  end drops I R / 2, 7.1 mV or 1.0% of 0.70 V. The rail's vias, mesh and rails beside a
+  column of its own add 3 to 4 mV, as in the grades, and the M8 spread the rest.
+- ``make grid-estimate`` solved the grid on the clock tree stage's layout before any
+  routed run, with each instance's power taken by name from the 1.25 GHz grade's sign-off
+  report and scaled to 58.33 mW: 1.83% on VDD and 1.53% on VSS at 1.25 times. On the 1.25
+  GHz grade's own placed layout the same method read 1.31% on VSS against 1.64% measured
+  after routing, since it lacked the bank clock trunk, so we allowed a quarter more.
+
+So the grades' straps were kept: M9 bundles of seven straps under the bump columns, M8
+tracks split by rail as in the grades, and the M5 to M7 mesh. M9 straps between the
+bundles, alternating rail, would carry the north band's current on 60 um of M9 a rail
+instead of 28 um (3.3 mV in place of 7.1 mV); on the placed layout they lowered the
+estimate from 1.61% to 1.38%, but they take the M9 that the top may route over the block
+between the straps, and were left out. ``make GRADE=compact ir`` on the released layout
+reads 1.86% on VDD and 1.84% on VSS at the peak, and 2.32% and 2.30% at 1.25 times it,
+under the 2.4% and 3% limits (sign-off: 1.86%). The worst points are leaf buffers of the
+register tree in the north band. The estimate priced each tree buffer at its cell's mean
+power in the 1.25 GHz grade, whose tree has more, smaller clusters, so on the released
+layout's own clock tree stage it read 1.72% at 1.25 times. The drop maps at 1.25 times are ``doc/ir_vdd_1.25_compact.png`` and
+``doc/ir_vss_1.25_compact.png``.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is the grades': the event and delta bytes enter and leave on the south
+edge, the ingress and egress logic and the port registers over their pins lie in the
+south strip, the rank, update and window logic in the band under the banks, and the APB
+logic and resets in the north-east corner under their pins. Run r07 showed that a bank
+block spread over the whole width pulls each level's logic into the wider channels and
+costs wire and slack (Floorplan), so the banks stay packed against the west edge in two
+rows of seven columns, each pair of columns facing a channel, with the same 2.16 um halos.
+
+A channel takes the 139 signal pins of each of its four banks, 556 wires at its mouth,
+and the banks' read registers and hold buffers. M3, M5 and M7 give about 46 vertical
+tracks a micron there, after the router's 25% reserve and the supply straps, so the wires
+need 12.1 um. The baseline kept the grades' 12 um channels, which route with help from M5
+and M7 over the banks, and its tightest place was in the west channel where its north and
+south banks meet (101% of what detailed routing can fill). The channels are 13.8 um, and
+the east strip keeps 27 um for the APB logic and the north pins.
+
+The clock pin stands at the centre of the north edge, over a bank, where the bank clock
+trunk would be legalized up to 19 um away. The trunk therefore stands in the channel
+nearest the pin, and the banks run 75 ps ahead of the registers (inside 60 to 80 ps),
+which eases the hold of their write pins.
+
+Closing the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline placed the grades' floorplan in the new outline, with scan flip-flops, clock
+gates, OCV and uncertainty in, and stopped at global route (``make groute``): no class
+failed setup (the update loop had +56.0 ps at SS on global-route estimates), hold at FF
+failed before its repair only at the ports and the bank write pins, as in the grades, and
+7 tracks overflowed. The floorplan, the grid calculation and the closure plan were then
+reviewed once by reading, before any detailed route (design review, C1 to C17).
+
+The first routed layout met every limit but one of the project's own: the peak on the
+window was 58.63 mW against 58.33 mW. Its register tree took 519 buffers and 3.70 mW
+against 412 and 3.35 mW in the 1.25 GHz grade, and its repair buffers 0.2 mW more, since
+placement spread the logic up the channels for 4% more wire than the grade. Three changes
+were measured on complete layouts with sign-off's power check: a placement density of
+0.70 (58.52 mW), power recovery by the router's repair (58.54 mW), and both the density
+and a tree builder's slew aim of 50 ps at the register clock pins, where the tree read
+25 ps against sign-off's 60 ps limit (58.03 mW, 460 tree buffers, 302,139 um of wire).
+The last is kept; power recovery added nothing on top of it. At that density the global
+route ends with 35 single tracks over the router's reserve and no edge short of tracks,
+and detailed routing is clean; a density of 0.60 with the same tree left one such track
+but drew 58.34 mW.
+
+.. list-table:: Worst slack by path class on the released layout, sign-off's extraction (ps)
+   :header-rows: 1
+
+   * - Class
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - Update loop: forward select, rank, quantity select, result register
+     - +68.9
+     - +31.5
+     - +7.5
+   * - Bank read to the read and row registers
+     - +495.6
+     - +26.0
+     - +6.3
+   * - Write data and addresses at the bank pins
+     - +295.7
+     - +84.6
+     - +27.2
+   * - Registers beside the banks
+     - +113.9
+     - +122.4
+     - +53.6
+   * - Ingress credits, tags and forward selects
+     - +290.7
+     - +32.1
+     - +7.2
+   * - From the event register
+     - +187.5
+     - +50.6
+     - +4.6
+   * - Delta queue and output register
+     - +113.5
+     - +46.0
+     - +17.5
+   * - APB registers and event counters
+     - +65.8
+     - +35.2
+     - +7.9
+   * - Fabric ports
+     - +108.2
+     - +23.4
+     - +12.5
+   * - Resets
+     - +210.6
+     - +50.2
+     - +18.1
+   * - Scan shift hops, timed in ``func`` too
+     - +152.6
+     - +15.9
+     - +6.3
+
+Sign-off's own worst setup and hold are +65.8 ps and +4.6 ps. Hold at FF is the only figure within 10 ps of zero: the scan hops (149 endpoints under 10 ps), the bank reads into the row registers (116), the ingress unit (12), the update loop (6), the APB side (5) and the paths from the event register (5), whose middle event register takes the word on the same edge from a register clocked ahead. The flow's own
+extraction reads hold at FF up to 4.4 ps better than sign-off's at three of the 117
+endpoints that ``make GRADE=compact hold-compare`` joins (Runs, release 1.7). This kit
+has one set of extraction rules for both corners, and the flow reads its one SPEF for
+every corner, which gives the same slack as reading it for each corner, so the gap is
+between the two extractors and not between corners. The ECO stage is unchanged; the
+flow's 7 ps hold margin covers it.
+
+.. list-table:: What the smaller die gave back, release 1.5 against the derivative
+   :header-rows: 1
+
+   * - Figure
+     - 1.25 GHz grade (release 1.5)
+     - Compact derivative
+   * - Die area
+     - 28,695.3 um2
+     - 22,890.5 um2 (79.8%)
+   * - Core area
+     - 27,209.8 um2
+     - 21,565.7 um2
+   * - Starting utilization, banks included
+     - 51.8%
+     - 65.2%
+   * - Utilization of the final layout, fill aside
+     - 53.4%
+     - 67.4%
+   * - Placed cells, cell area
+     - 26,437, 4,689.6 um2
+     - 26,779, 4,698.1 um2
+   * - Wire length
+     - 303,270 um
+     - 302,139 um
+   * - Clock insertion at SS, skew, slew
+     - 241 ps, 38.1 ps, 29.7 ps
+     - 247 ps, 45.2 ps, 32.5 ps
+   * - Setup at SS, hold at FF
+     - +65.5 ps, +5.9 ps
+     - +65.8 ps, +4.6 ps
+   * - Peak on the workload window, leakage, idle
+     - 58.03 mW, 1.86 mW, 3.47 mW
+     - 58.03 mW, 1.85 mW, 3.36 mW
+   * - SLVT share of the final netlist
+     - 8.4%
+     - 5.9%
+   * - Bumps, worst drop at 1.0 and 1.25 times the peak
+     - 12, 1.55% and 1.94% (VSS)
+     - 8, 1.86% and 2.32% (VDD)
+
+The derivative costs no power: its smaller die puts the same cells closer together, and
+its register tree runs at a slew nearer sign-off's limit. What it gives up is room. The
+core is 67% full after routing, the north pins are half as far apart, and the drop, on a
+third fewer bumps, is 0.3 to 0.4 points higher than the grades'.
+
 Sign-off state
 --------------
+
+The compact derivative of release 1.7 (The compact derivative, above) ends its whole
+sign-off in SIGNOFF OPEN on the M4.S.2 row of its own configuration, with every other
+check and every own check passing (Runs, release 1.7).
 
 The 1.4 GHz grade of release 1.6 (The 1.4 GHz grade, above) ends its whole sign-off in
 SIGNOFF OPEN the same way, on the M4.S.2 row of its own configuration (236 markers), with

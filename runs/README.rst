@@ -287,9 +287,67 @@ the standard cell area without fill, taps and banks.
      - 4,854.6
      - 1,155
      - ``r20_release_1_6.rst``
+   * - r22a
+     - compact derivative, the 1.25 GHz grade's settings in 191.376 x 119.610 um
+     - global route
+     - +56.0
+     - 0
+     - -8.3
+     - 7
+     - -
+     - -
+     - -
+     - ``r22_release_1_7.rst``
+   * - r22b
+     - r22a, 14 um channels, M9 straps between the bundles
+     - global route
+     - +34.3
+     - 0
+     - -9.3
+     - 1
+     - -
+     - -
+     - -
+     - ``r22_release_1_7.rst``
+   * - r22c
+     - r22a, 13.8 um channels, trunk in a channel, banks 75 ps ahead
+     - global route
+     - +37.4
+     - 0
+     - -11.6
+     - 0
+     - -
+     - -
+     - -
+     - ``r22_release_1_7.rst``
+   * - r22d
+     - the r22c layout, routed
+     - GDS, whole sign-off
+     - +60.1
+     - 0
+     - +6.2
+     - 0
+     - 0 (deck: 64)
+     - 4,729.2
+     - 612
+     - ``r22_release_1_7.rst``
+   * - r22
+     - r22d, density 0.70, tree slew aim 50 ps, with drop maps, hand-off and views
+     - GDS, whole sign-off
+     - +65.8
+     - 0
+     - +4.6
+     - 35 over the reserve
+     - 0 (deck: 64)
+     - 4,698.1
+     - 622
+     - ``r22_release_1_7.rst``
 
 Runs r20a to r21 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
-sign-off's timing groups on its own extraction at 0.714 ns. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
+sign-off's timing groups on its own extraction at 0.714 ns. Runs r22a to r22 are of the
+compact derivative (``make GRADE=compact``): r22a to r22c stop at global route, where the
+slack is the worst class of ``make groute`` before the route stage's repair and the hold
+is at FF before its hold repair; r22d and r22 give sign-off's timing groups. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
 which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them
 SLVT (6.7%).

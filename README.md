@@ -6,10 +6,11 @@ of 128 instruments, one level in each of 14 banks of `fakeram_256x64`, takes one
 order event every two cycles from the matching core on a 128-bit valid/ready
 port and sends up to two book deltas for each event to the feed publisher on a
 160-bit port, one every cycle at full rate: 200 Gb/s at 1.25 GHz. It is one
-flat ASAP7 block, with APB registers on a 100 MHz clock of their own. It comes in two
-speed grades from one RTL: the 1.25 GHz grade (releases 1.0 to 1.5) and the 1.4 GHz grade
-(release 1.6, 224 Gb/s), a layout of its own in the same outline, with the same pins, bump
-map and grid.
+flat ASAP7 block, with APB registers on a 100 MHz clock of their own. It comes in three
+layouts of one RTL: the 1.25 GHz grade (releases 1.0 to 1.5); the 1.4 GHz grade (release
+1.6, 224 Gb/s), a layout of its own in the same outline, with the same pins, bump map and
+grid; and the compact derivative (release 1.7), the 1.25 GHz block in 80% of that die area,
+with its own outline, pin positions and bump map and the same pins in the same order.
 
 <img src="doc/layout.png" alt="Placed cells of mbp_slice by unit, with the banks numbered by level" width="560">
 
@@ -21,6 +22,11 @@ orange where release 1.5's change took spares, from the layout of release 1.5, c
 
 The 1.4 GHz grade's layout in the same outline, its 45 spare modules all free, from run
 r20 of release 1.6 (`make GRADE=1g4 picture PICTURE=doc/layout_1g4.png`).
+
+<img src="doc/layout_compact.png" alt="Placed cells of the compact derivative by unit" width="560">
+
+The compact derivative's layout in its own outline of 191.376 x 119.610 um, its 43 spare
+modules all free, from run r22 of release 1.7 (`make GRADE=compact picture`).
 
 The block is **not signed off**. Release 1.5 (commit 183b8fe, run r19, under
 [Releases](#releases)) adds the HOLD register, which stops the delta output at a delta
@@ -36,7 +42,9 @@ SIGNOFF OPEN, and the release run is SIGNOFF FAIL. Release 1.4 (commit 497470c) 
 spare cells, and release 1.3 (commit 8babea0) the per-bank clock gates for power; the
 peak power target of release 1.3 stays open. Release 1.6 adds the 1.4 GHz grade, a layout
 of its own of release 1.5's RTL in the same outline; its sign-off run ends the same way,
-open on the same rule of its own configuration.
+open on the same rule of its own configuration. Release 1.7 adds the compact derivative,
+release 1.5's RTL at 1.25 GHz laid out again in 79.8% of the die area, which meets every
+limit and every target of its own but the same M4.S.2 rule, and ends open the same way.
 
 ## Targets and results
 
@@ -113,6 +121,41 @@ stands in brackets.
 | Coverage, mutants | as the 1.25 GHz grade | 100%, 100% | sign-off r20 |
 | Hand-off views | committed views equal to the rebuilt ones | 8 of 8 equal (`views/1g4`) | sign-off r20 (rebuilt) |
 | Liberty model against the block | own check, 2 ps | within 0.41 ps at SS, 0.22 at TT and 0.16 at FF, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make GRADE=1g4 check-views`, r20 |
+
+### Compact derivative
+
+Figures are from the derivative's whole sign-off run on the working build of release 1.7
+([record](runs/r22_release_1_7.rst)) and the project's own checks on the same build,
+except where a row names another source. The release run r23, `make GRADE=compact signoff` on a clean checkout of the release commit, is recorded under [Releases](#releases). The 1.25 GHz grade's figure
+(release 1.5, r19) stands in brackets.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup +65.8 ps [+65.5] | sign-off r22, `func` at SS |
+| Hold | SS and FF, 10 ps | +4.6 ps (FF) [+5.9], +19.4 ps (SS) [+25.7] | sign-off r22 |
+| Classes within 10 ps of zero | reported | hold at FF only: from the event register +4.6 ps, scan hops +6.3, bank reads +6.3, ingress +7.2, update loop +7.5, APB +7.9 | `make GRADE=compact path-classes`, r22 |
+| Scan shift | 100 MHz | setup +442.6 ps, hold +4.6 ps | sign-off r22, `shift` |
+| Port budgets | 320 ps in, 360 ps out; APB 4 ns | met, in `func` and `shift` | sign-off r22 (`sdc`, `slack`) |
+| Port register skew | 5% of the period, 40 ps | 31.2 ps [29.1] | sign-off r22 |
+| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 71.1 to 74.9 ps (aim 75) [68.7 to 70.7] | `make GRADE=compact check-clocks`, r22 |
+| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r22, testbench workload run |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r22 |
+| Cells | at most 45,000 | 22,453 logic cells, 26,779 placed [26,437] | sign-off r22 |
+| SLVT share | at most 35% of cells | 5.9% of the final netlist [8.4%] | `make GRADE=compact check-slvt`, r22 |
+| Die area | 22,670 to 22,956 um2 | 22,890.5 um2 (191.376 x 119.610 um), 79.8% of 28,695.3 | sign-off r22 (`goals`) |
+| Outline | 1.6:1, starting utilization near 65% | 1.6000:1, 65.2% | `make GRADE=compact check-outline`, r22 |
+| Pin order | the 1.25 GHz grade's ports and order | unchanged (`frozen`: ports, pin_order); 292 south pins at 0.624 um, 102 APB and scan pins at 0.240 um | sign-off r22, `make GRADE=compact check-floorplan` |
+| Static drop, sign-off | 2.4% at the workload's power | 1.86% (VDD) at 58.0 mW [1.55%] | sign-off r22 |
+| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.32% (VDD), 2.30% (VSS) at 72.5 mW [1.94%] | `make GRADE=compact ir`, r22 |
+| Peak power, sustained window | at most 58.33 mW (58.03 plus 0.3) | 58.03 mW [58.03]; wire 302,139 um [303,270] | sign-off r22 |
+| Idle power | at most 10 mW at TT | 3.36 mW [3.47]; leakage 1.85 mW [1.86] | `make GRADE=compact idle-power`, r22 |
+| Spare cells | every core flip-flop within 20 um of a module | 43 modules, 559 cells, worst 19.4 um | `make GRADE=compact check-spares`, r22 |
+| Full scan | every register in a chain | 9 chains, 7,580 flip-flops | `make GRADE=compact scan-flush`, r22 |
+| Routing, LVS | M1 to M7 signals, 0 router violations, clean | 0 violations, LVS pass | sign-off r22 |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (64 in 48 windows)**, the command's fault, open | sign-off r22 and `make GRADE=compact drc-pins` |
+| Coverage, mutants | as the 1.25 GHz grade | 100%, 100%; 30 of 30, 20 of 20 | sign-off r22 |
+| Hand-off views | committed views equal to the rebuilt ones | 8 of 8 equal (`views/compact`) | sign-off r22 (rebuilt) |
+| Liberty model against the block | own check, 2 ps | within 0.31 ps at SS, 0.34 at TT and 0.17 at FF, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make GRADE=compact check-views`, r22 |
 
 ## Power
 
@@ -194,12 +237,28 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   free NOR2 lies 75 um away), so a later change by the APB side must reach further.
 - **1.4 GHz grade**: drc is open on its own M4.S.2 row (236 markers, the same `tool:`
   reason; `make GRADE=1g4 drc-pins` passes). Hold at FF is +8.7 ps, with 25 fabric port
-  and 20 scan hop endpoints under 10 ps. The flow's ECO and final stages read one SPEF for
-  both corners, the flow-only budget on the free `scan_en` keeps 200 ps, and the flow
-  bounds the event register's mean advance, not its earliest register (design review,
-  G2, G3, G10). The drop was analysed on the workload at 1.0 and 1.25 times, not on a
+  and 20 scan hop endpoints under 10 ps. The flow-only budget on the free `scan_en` keeps
+  200 ps (design review, G10). Since release 1.7 the flow judges the earliest and latest
+  port register, not only the event register's mean advance, and `make hold-compare`
+  compares its hold at FF with sign-off's endpoint by endpoint (C7, C11). The drop was analysed on the workload at 1.0 and 1.25 times, not on a
   stream that writes every bank. CI runs the grade's testbench, flow and layout checks,
   but its coverage, mutants and views only in the whole sign-off run.
+- **Compact derivative**: drc is open on its own M4.S.2 row (64 markers in the 48 windows
+  of the default draw, the same `tool:` reason; `make GRADE=compact drc-pins` passes). Hold
+  at FF is +4.6 ps, lower than either grade's, and a top that times the block flat reads
+  hold inside it 4 to 6 ps worse; the flow's own extraction reads up to 4.4 ps more than
+  sign-off's at three endpoints (`make GRADE=compact hold-compare`), a gap between the
+  extractors that no per-corner reading closes, since the kit has one set of rules. The
+  released layout was detailed-routed with 35 single tracks over the global router's
+  reserve (none short of tracks): the density that routes with none draws 58.34 mW against
+  the 58.33 mW target. The drop estimate before routing read 1.83% at 1.25 times; the
+  released layout reads 2.32%, since the estimate priced the final tree's larger leaf
+  buffers at their cells' mean. Eight bumps carry the block's current against twelve in
+  the grades, and the north row's two middle bumps take up to 45 mA at the peak by a
+  nearest-bump split; no rating per bump is given to the block. The north APB and scan
+  pins are 0.240 um apart, and the fabric must follow the south pins' new 0.624 um pitch.
+  CI lays the derivative out and runs its layout checks and sign-off's `frozen`, but not
+  its drop, power or views, which the whole sign-off runs.
 - **Weaknesses**: the middle event register, which copies the event register on the same
   edge, took 76 hold buffers when the event register moved ahead of the tree, and the
   hold buffers into the row register move with each clock tree; hold at FF is +5.9 ps.
@@ -210,8 +269,9 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
 
 The RTL was frozen at commit cf1b106 and changed after it in release 1.3, for the power
 above, and in release 1.5, for the HOLD register, which is made in metal on release
-1.4's layout (specification, section RTL freeze). The outline stays fixed at a die of
-214.272 x 133.920 um and a core of 209.952 x 129.600 um.
+1.4's layout (specification, section RTL freeze). The grades' outline stays fixed at a
+die of 214.272 x 133.920 um and a core of 209.952 x 129.600 um; the compact derivative's
+is 191.376 x 119.610 um with a core of 187.056 x 115.290 um.
 
 ## Releases
 
@@ -223,6 +283,28 @@ then `signoff run signoff/mbp_slice.toml --release` runs on that build. Releases
 1.4 have their own, and release 1.5 patches release 1.4's in metal. Release 1.4's commit
 stays buildable: release 1.5's flow builds it from that commit (`make base`) and holds
 its database to the recorded sha256 (420b333f...).
+
+### Release 1.7
+
+The compact derivative ([record](runs/r22_release_1_7.rst)): release
+1.5's RTL, constraints and testbench at 1.25 GHz laid out afresh in a die of 191.376 x
+119.610 um, 79.8% of the grades' (specification, The compact derivative), built by `make
+GRADE=compact` and signed off with `signoff/mbp_slice_compact.toml`, views in
+`views/compact`. The ports and pin order are the 1.25 GHz grade's, at new positions, on a
+bump map of eight bumps by the same rule, with the grades' straps, which the drop
+calculation showed enough. The baseline (the grades' floorplan in the new outline, to
+global route) met every setup class; the closure plan, reviewed once by reading before
+any detailed route (design review, C1 to C17), widened the bank channels to 13.8 um, put
+the bank clock trunk in a channel and ran the banks 75 ps ahead; the first routed layout
+missed the project's peak of 58.33 mW by 0.30 mW, which a placement density of 0.70 and a
+50 ps slew aim for the register tree recovered (58.03 mW). The flow now also judges the
+earliest and latest port register (every configuration), and `make hold-compare` holds
+its hold at FF against sign-off's extraction. No RTL change, and both grades rebuild
+their released databases.
+
+| Run | Verdict |
+|---|---|
+| Whole sign-off on the working build (r22), before its views were committed | SIGNOFF FAIL: drc (the derivative's M4.S.2 row, 64 markers, now pending), rebuilt and record, which the views and the record run settle; every other check passes, and every own check passes on the same build |
 
 ### Release 1.6
 
@@ -387,11 +469,15 @@ Python 3.
 | `make GRADE=1g4 ...` | Any target above for the 1.4 GHz grade: a fresh layout in `build/flow_1g4`, its constraints (`constraints/func_1g4.sdc`, `shift_1g4.sdc`), settings (`flow/grade_1g4.tcl`), sign-off configuration (`signoff/mbp_slice_1g4.toml`) and views (`views/1g4`) |
 | `make GRADE=1g4 check-grade-match` | The grade's LEF against release 1.5's in size and pins, its bump map and its supply wires against the 1.25 GHz grade's; its `make signoff` builds that grade first (`make grade-ref`) |
 | `make path-classes` | Worst setup and hold slack by path class, at SS and FF, on sign-off's extraction or (`PATH_STAGE=place`) on the placed layout |
+| `make GRADE=compact ...` | Any target above for the compact derivative: a fresh layout in `build/flow_compact` with the 1.25 GHz constraints, its settings (`flow/compact.tcl`), sign-off configuration (`signoff/mbp_slice_compact.toml`) and views (`views/compact`); its `make signoff` builds the 1.25 GHz grade first, whose ports and pin order its `frozen` holds it to |
+| `make groute` | The global-route probe of the clock tree stage's database: overflow by layer, crowded places, and slack by path class before any detailed route |
+| `make grid-estimate`, `make bump-currents` | The drop of the grid on the clock tree stage's layout with power mapped from the 1.25 GHz grade; each bump's current at the workload's power |
 | `make hold-compare` | Hold at FF, endpoint by endpoint, on the final stage's extraction against sign-off's: the 100 worst endpoints of each, the largest and mean difference, and a verdict against a 2 ps bound |
 | `make frozen-count-cases` | Sign-off's `frozen` on two small cases of release 1.4's layout, to show how it counts added cells |
 
 Each own check has a target ending in `-rejects` that shows it failing on a bad input.
-CI (`make ci`) runs both grades' checks; `make signoff` and `make GRADE=1g4 signoff` each
-run one grade's whole sign-off.
+CI (`make ci`) runs the checks of the two grades and of the compact derivative;
+`make signoff`, `make GRADE=1g4 signoff` and `make GRADE=compact signoff` each run one
+layout's whole sign-off.
 `build/` may be a link to a folder elsewhere. Every stage saves its database and is
 redone only when the content of its inputs changes.
