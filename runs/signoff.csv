@@ -33,3 +33,20 @@ mbp_slice_1g4,setup_slack_ns,0.072928
 mbp_slice_1g4,synth_cells,22795
 mbp_slice_1g4,timed_endpoints,32774
 mbp_slice_1g4,wire_length_um,307684
+mbp_slice_compact,bench_egress_gbps,200
+mbp_slice_compact,bench_latency_cycles,7
+mbp_slice_compact,bench_window_end_ns,5394
+mbp_slice_compact,bench_window_start_ns,1394.8
+mbp_slice_compact,cell_area_um2,4698.11
+mbp_slice_compact,core_area_um2,21565.7
+mbp_slice_compact,die_area_um2,22890.5
+mbp_slice_compact,excepted_endpoints,176
+mbp_slice_compact,exceptions,18
+mbp_slice_compact,hold_slack_ns,0.004623
+mbp_slice_compact,max_delays_ns,2.8
+mbp_slice_compact,period_ns,0.8
+mbp_slice_compact,power_mw,58.0335
+mbp_slice_compact,setup_slack_ns,0.065773
+mbp_slice_compact,synth_cells,22511
+mbp_slice_compact,timed_endpoints,32774
+mbp_slice_compact,wire_length_um,302140
