@@ -342,12 +342,23 @@ the standard cell area without fill, taps and banks.
      - 4,698.1
      - 622
      - ``r22_release_1_7.rst``
+   * - r23
+     - clean checkout of a1fc98a (release 1.7), the three layouts
+     - whole sign-off, release
+     - +65.8
+     - 0
+     - +4.6
+     - 35 over the reserve
+     - 0 (deck: 64)
+     - 4,698.1
+     - 622
+     - ``r22_release_1_7.rst``
 
 Runs r20a to r21 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
 sign-off's timing groups on its own extraction at 0.714 ns. Runs r22a to r22 are of the
 compact derivative (``make GRADE=compact``): r22a to r22c stop at global route, where the
 slack is the worst class of ``make groute`` before the route stage's repair and the hold
-is at FF before its hold repair; r22d and r22 give sign-off's timing groups. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
+is at FF before its hold repair; r22d, r22 and r23 give sign-off's timing groups. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
 which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them
 SLVT (6.7%).

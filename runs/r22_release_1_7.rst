@@ -329,11 +329,40 @@ picosecond's thousandth). Timing each corner on its own extraction therefore cha
 nothing, and the gap lies between the router's extractor and sign-off's. The ECO stage is
 unchanged, and the flow's 7 ps hold margin covers the gap: sign-off's hold is +4.6 ps.
 
+Release runs, r23
+-----------------
+
+All on clean clones of the release commit with an empty home folder, at 6 threads.
+
+- ``make GRADE=compact signoff`` on a clean clone of 84cbf03 rebuilt database
+  0af003a6... and failed sign-off on ``record`` alone, since ``runs/signoff.csv`` had no
+  row for the new configuration; every own check passed (34 minutes). ``--record`` on that
+  build (SIGNOFF OPEN, 29 passed) wrote the configuration's 17 rows, committed in a1fc98a.
+- ``make GRADE=compact signoff`` on a clean clone of a1fc98a, the release commit:
+  SIGNOFF OPEN, 30 passed (the record among them), drc open on its own M4.S.2 row alone
+  (64 markers); every own check passed in the same run (check-slvt, check-outline,
+  check-clocks, check-spares, idle-power 3.36 mW, xcheck, check-assertions, scan-flush,
+  drc-pins, check-floorplan, check-views), 35 minutes; the same database 0af003a6....
+- ``--release`` on the same build: SIGNOFF FAIL, 30 passed, failed ``drc`` alone, since a release allows no
+  open row.
+- ``--record`` on the same build: SIGNOFF OPEN, 29 passed; the 17 figures it wrote equal the committed rows
+  (no change to ``runs/signoff.csv``).
+- The 1.25 GHz grade's ``make signoff`` on a clean clone of 84cbf03, which differs from
+  the release commit only in the derivative's rows of ``runs/signoff.csv``: SIGNOFF OPEN,
+  30 passed, drc open on its row (204 markers), every own check passed, release 1.5's
+  database (6dec4e0a...) rebuilt, 41 minutes.
+- The 1.4 GHz grade's ``make GRADE=1g4 signoff`` on a clean clone of a1fc98a: SIGNOFF OPEN,
+  30 passed, drc open on its row (236 markers), every own check passed, release 1.6's
+  database (48bd2e02...) rebuilt, 39 minutes.
+- CI (``.ci/run``) on a clean clone of a1fc98a, beside the derivative's ``make signoff``:
+  50 passed, 0 failed, in 21.3 minutes (19.9 minutes on 84cbf03).
+
 What was not run
 ----------------
 
-- ``make GRADE=compact check-views-rejects`` and the grades' own checks ran on the working
-  build, not all in one ``make signoff``; r23 runs them in one.
+- ``make GRADE=compact check-views-rejects`` (4 of 4 rejected), ``check-spares-rejects``
+  (4 of 4), ``drc-pins-rejects`` and ``hold-compare`` ran on the working build, whose
+  database is the release's, and not in ``make signoff``, which does not include them.
 - No drop run on a stream that writes every bank; the 1.25 times point stands in, as in
   the grades.
 - No whole-die DRC deck; sign-off's sampled windows (48 of 240) only.

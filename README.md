@@ -126,7 +126,9 @@ stands in brackets.
 
 Figures are from the derivative's whole sign-off run on the working build of release 1.7
 ([record](runs/r22_release_1_7.rst)) and the project's own checks on the same build,
-except where a row names another source. The release run r23, `make GRADE=compact signoff` on a clean checkout of the release commit, is recorded under [Releases](#releases). The 1.25 GHz grade's figure
+except where a row names another source. The release run r23, `make GRADE=compact
+signoff` on a clean checkout of the release commit a1fc98a, rebuilt the same database
+(0af003a6...) and gave the same figures. The 1.25 GHz grade's figure
 (release 1.5, r19) stands in brackets.
 
 | Target | Limit | Measured | Run |
@@ -286,7 +288,7 @@ its database to the recorded sha256 (420b333f...).
 
 ### Release 1.7
 
-The compact derivative ([record](runs/r22_release_1_7.rst)): release
+Commit a1fc98a, the compact derivative ([record](runs/r22_release_1_7.rst)): release
 1.5's RTL, constraints and testbench at 1.25 GHz laid out afresh in a die of 191.376 x
 119.610 um, 79.8% of the grades' (specification, The compact derivative), built by `make
 GRADE=compact` and signed off with `signoff/mbp_slice_compact.toml`, views in
@@ -305,6 +307,13 @@ their released databases.
 | Run | Verdict |
 |---|---|
 | Whole sign-off on the working build (r22), before its views were committed | SIGNOFF FAIL: drc (the derivative's M4.S.2 row, 64 markers, now pending), rebuilt and record, which the views and the record run settle; every other check passes, and every own check passes on the same build |
+| `make GRADE=compact signoff` on a clean checkout of 84cbf03 (r23) | SIGNOFF FAIL on record alone, for want of the new configuration's rows; every own check passes; `--record` on that build (SIGNOFF OPEN) wrote them, committed in a1fc98a |
+| `make GRADE=compact signoff` on a clean checkout of a1fc98a (r23) | SIGNOFF OPEN: 30 passed (the record among them); open: drc (the derivative's `tool:` row, 64 markers); every own check passes in the same run, 35 minutes; database 0af003a6... |
+| `--release` on the same build (r23) | SIGNOFF FAIL: 30 passed; failed: drc, since a release allows no open row |
+| `--record` on the same build (r23) | SIGNOFF OPEN: 29 passed; figures equal to the committed rows |
+| `make GRADE=1g4 signoff` on a clean checkout of a1fc98a (r23) | SIGNOFF OPEN: 30 passed; open: drc (236 markers); every own check passes; release 1.6's database (48bd2e02...) rebuilt |
+| `make signoff` of the 1.25 GHz grade on a clean checkout of 84cbf03 (r23), which differs from a1fc98a only in the derivative's rows of `runs/signoff.csv` | SIGNOFF OPEN: 30 passed; open: drc (204 markers); every own check passes; release 1.5's database (6dec4e0a...) rebuilt |
+| CI on a clean checkout of a1fc98a | 50 passed, 0 failed, 21.3 minutes |
 
 ### Release 1.6
 
