@@ -21,3 +21,6 @@ SIM_ASSERT_FAILED := Assertion failed in
 
 # Random two-state start of one module and all below it: $(1) seed, $(2) module
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
+# A macro of the sources: $(1) NAME=VALUE
+SIM_DEFINE = +define+$(1)

@@ -47,7 +47,7 @@ set includes {}
 foreach folder [split [string trim $::env(SYNTH_INCLUDES)]] {
     if {$folder ne ""} { lappend includes -include $folder }
 }
-read_rtl -top $top -parameter DEPTH=$depth {*}$includes -ignore_assertions $sources
+read_rtl -top $top -define MBP_DEPTH=$depth {*}$includes -ignore_assertions $sources
 
 set free_scan_enable 0
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
