@@ -47,7 +47,6 @@ endif
 export FLOW_GRADE_TCL SPEC_UTILIZATION
 
 DESIGN ?= design.json
-DEPTH ?= 14
 FLOW_BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -65,6 +64,8 @@ RTL_INCLUDES := $(call json,inc)
 ifeq ($(strip $(TOP)),)
 $(error $(DESIGN) names no top module)
 endif
+# Levels a side: the design file's MBP_DEPTH, which the RTL reads, or the RTL's own 14
+DEPTH := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("defines", {}).get("MBP_DEPTH", 14))' $(DESIGN))
 
 RESULTS := $(FLOW_BUILD)
 REPORTS := $(FLOW_BUILD)/reports

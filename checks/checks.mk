@@ -8,6 +8,9 @@ FLOW_BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RAM_MODEL := models/fakeram_256x64.sv
+# The depth of the design file (make sets DEPTH from it), for the RTL and the benches
+DEPTH ?= 14
+SIM_DEPTH = $(call SIM_DEFINE,MBP_DEPTH=$(DEPTH))
 
 # Cell models
 # The kit has Verilog models of its RVT cells only. The netlist also holds LVT and SLVT
@@ -25,7 +28,7 @@ $(CHECKS_BUILD)/cells/asap7_%.v: $(CELL_SOURCES)
 
 # Four-state reset check: $(1) log folder, $(2) RTL files
 XCHECK_RTL ?= $(RTL)
-xcheck_run = XCHECK_DIR=$(1) SIM_COMMAND="$(SIM_RUN) $(SIM_TOP) xcheck_tb" \
+xcheck_run = XCHECK_DIR=$(1) SIM_COMMAND="$(SIM_RUN) $(SIM_DEPTH) $(SIM_TOP) xcheck_tb" \
     SIM_FILES="$(2) $(RAM_MODEL) checks/xcheck_tb.sv $(SIM_LIBRARY) $(CHECKS_BUILD)/cells/asap7_L.v" checks/xcheck.sh
 
 xcheck: $(CELL_MODELS)

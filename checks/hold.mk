@@ -17,7 +17,7 @@ HOLD_CASES = $(sort $(wildcard tests/cases/hold_*.sed))
 hold_run = HOLD_DIR=$(HOLD_BUILD) HOLD_DESIGN=$(DESIGN) HOLD_CONFIG=$(HOLD_CONFIG) HOLD_TOP=$(HOLD_TOP) \
     HOLD_MODELS="$(HOLD_MODELS)" HOLD_SEEDS="$(HOLD_SEEDS)" HOLD_TESTS="$(HOLD_TESTS)" \
     HOLD_REJECT_TESTS="$(HOLD_REJECT_TESTS)" HOLD_JOBS=$(HOLD_JOBS) HOLD_CASES="$(HOLD_CASES)" \
-    SIM_COMMAND="$(SIM_BENCH_RUN)" SIM_TOP="$(SIM_TOP)" SIM_TIMESCALE="$(SIM_TIMESCALE)" checks/hold_bench.sh $(1)
+    SIM_COMMAND="$(SIM_BENCH_RUN) $(SIM_DEPTH)" SIM_TOP="$(SIM_TOP)" SIM_TIMESCALE="$(SIM_TIMESCALE)" checks/hold_bench.sh $(1)
 
 check-hold:
 	@$(call hold_run,clean)

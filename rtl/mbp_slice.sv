@@ -1,6 +1,12 @@
 // Market-by-price delta generator of one publish slice
+
+// Levels held a side, one bank each: 14 unless the design file defines MBP_DEPTH
+`ifndef MBP_DEPTH
+`define MBP_DEPTH 14
+`endif
+
 module mbp_slice #(
-  parameter int DEPTH = 14
+  parameter int DEPTH = `MBP_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,4 +1,9 @@
 // Extra testbench of mbp_slice for the bank reads and writes, and the idle stretch for power
+
+`ifndef MBP_DEPTH
+`define MBP_DEPTH 14
+`endif
+
 module mbp_cases_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -6,7 +11,8 @@ module mbp_cases_tb;
   import mbp_model_pkg::*;
   import mbp_source_pkg::*;
 
-  localparam int DEPTH = 14;
+  // Levels a side, as the design under test: 14 unless the design file defines MBP_DEPTH
+  localparam int DEPTH = `MBP_DEPTH;
 
   localparam bit [11:0] REG_EVENTS = 12'h010;
   localparam bit [11:0] REG_DELTAS = 12'h014;
