@@ -316,7 +316,8 @@ gds: $(RESULTS)/final.gds
 LAST_DEF = $(if $(wildcard $(RESULTS)/final.def),$(RESULTS)/final.def,$(RESULTS)/5_place.def)
 
 check-floorplan: $(RESULTS)/5_place.odb
-	FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/5_place.def CHECK_DEPTH=$(DEPTH) CHECK_SETTINGS=$(CHECK_SETTINGS) $(VIEWER_RUN) checks/floorplan.tcl
+	FLOW_TOP=$(TOP) CHECK_DEF=$(RESULTS)/5_place.def CHECK_DEPTH=$(DEPTH) CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_EDIT=$(CHECK_EDIT) \
+	    $(VIEWER_RUN) checks/floorplan.tcl
 
 # SLVT share of the synthesized netlist and, once built, of the final one
 check-slvt: $(RESULTS)/1_synth.v

@@ -14,6 +14,10 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_def $def_file
+# A bad input, made in the database as read (CHECK_EDIT)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
@@ -252,6 +256,44 @@ foreach bterm [$block getBTerms] {
     }
 }
 judge pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] pins above $spec_top_signal_layer"
+
+# Signal pins on M5 tracks that come within the layer's spacing of a supply strap reaching
+# the pin's edge of the core (within a micron), which the wire leaving the pin can't run
+# beside. Held where the settings ask for pins clear of the straps; counted elsewhere.
+set core_box [$block getCoreArea]
+set pin_tech_layer [[ord::get_db_tech] findLayer $pin_layer]
+set pin_spacing [$pin_tech_layer getSpacing]
+set straps {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $pin_tech_layer || [$box getDX] >= [$box getDY]} continue
+            lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set reach [expr {round(1.0 * $dbu)}]
+set on_straps {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [pin_box [$bterm getName]]
+    if {$box eq "" || [$box getTechLayer] ne $pin_tech_layer} continue
+    set north_pin [expr {[$box yMax] == [$die yMax]}]
+    foreach strap $straps {
+        lassign $strap x0 x1 y0 y1
+        if {$north_pin ? $y1 < [$core_box yMax] - $reach : $y0 > [$core_box yMin] + $reach} continue
+        if {[$box xMax] + $pin_spacing > $x0 && [$box xMin] - $pin_spacing < $x1} {
+            lappend on_straps [format "%s at x = %.3f um" [$bterm getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+            break
+        }
+    }
+}
+set strap_detail [expr {[llength $on_straps] ? "[llength $on_straps] on strap tracks, first [lrange $on_straps 0 3]" : "none on a strap track"}]
+if {$north_pins_clear_of_straps} {
+    judge pins_clear_of_straps [expr {![llength $on_straps]}] $strap_detail
+} else {
+    puts "INFO pins_clear_of_straps: not held in this configuration; $strap_detail"
+}
 
 # Signal routing above the top signal layer, read from the DEF's NETS section
 set text [read [open $def_file]]

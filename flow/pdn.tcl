@@ -154,6 +154,96 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
+# Signal pins clear of the M5 straps
+# With north_pins_clear_of_straps set, every signal pin leaves any M5 track that comes
+# within the layer's spacing of a supply strap reaching its edge of the core, so that its
+# wire can leave the pin on M5. Each row of pins on an edge (the south row, clk and rst_n,
+# the north APB and scan row) keeps its order and its span: pins go in the row's order
+# to the first free track at or past their even share of the span and at least four
+# tracks past the last pin, from the row's end nearest the die's corner.
+proc strap_tracks {layer edge} {
+  global block dbu core_bottom core_top
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        if {[$box dx] >= [$box dy]} continue
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        if {$edge eq "north" ? $y1 < $core_top - 1.0 : $y0 > $core_bottom + 1.0} continue
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+  return $straps
+}
+proc track_blocked {x straps half_width spacing} {
+  foreach strap $straps {
+    lassign $strap x0 x1
+    if {$x + $half_width + $spacing > $x0 + 1e-6 && $x - $half_width - $spacing < $x1 - 1e-6} { return 1 }
+  }
+  return 0
+}
+proc place_row_clear {pins straps from_east} {
+  global block dbu pin_grid pin_layer pin_size
+  set layer [[ord::get_db_tech] findLayer $pin_layer]
+  set spacing [expr {[$layer getSpacing] / double($dbu)}]
+  set half_width [expr {[lindex $pin_size 0] / 2.0}]
+  set rows {}
+  foreach pin $pins {
+    set box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
+    lappend rows [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$pin getName]]
+  }
+  set rows [lsort -real -index 0 $rows]
+  if {$from_east} { set rows [lreverse $rows] }
+  set first [lindex $rows 0 0]
+  set last [lindex $rows end 0]
+  set count [llength $rows]
+  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0.0}]
+  set direction [expr {$from_east ? -1 : 1}]
+  set moved 0
+  set previous ""
+  set index 0
+  foreach row $rows {
+    lassign $row x y name
+    set target [expr {$first + $index * $step}]
+    set track [expr {0.012 + round(($target - 0.012) / $pin_grid) * $pin_grid}]
+    if {$previous ne "" && $direction * ($track - $previous) < 4 * $pin_grid - 1e-6} {
+      set track [expr {$previous + $direction * 4 * $pin_grid}]
+    }
+    while {[track_blocked $track $straps $half_width $spacing]} {
+      set track [expr {$track + $direction * $pin_grid}]
+    }
+    if {abs($track - $x) > 1e-6} { incr moved }
+    place_pin -pin_name $name -layer $pin_layer -location [list $track $y] -pin_size $pin_size -force_to_die_boundary
+    set previous $track
+    incr index
+  }
+  return [list $count $moved [expr {$direction * ($previous - $last)}]]
+}
+if {$north_pins_clear_of_straps} {
+  set rows {south {} centre {} north {}}
+  foreach pin [$block getBTerms] {
+    if {[$pin getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
+    if {[$box yMin] == [$die yMin]} {
+      dict lappend rows south $pin
+    } elseif {[$pin getName] in {clk rst_n}} {
+      dict lappend rows centre $pin
+    } else {
+      dict lappend rows north $pin
+    }
+  }
+  foreach {row edge from_east} {south south 0 centre north 0 north north 1} {
+    lassign [place_row_clear [dict get $rows $row] [strap_tracks $pin_layer $edge] $from_east] count moved overrun
+    puts [format "pdn: %s pins, %d of %d moved off strap tracks, the row %.3f um longer" $row $moved $count $overrun]
+    if {$overrun > $pin_edge_margin - 1.0} {
+      error "pdn: the $row row of pins runs to within a micron of the die's corner"
+    }
+  }
+}
+
 # Block pins on the M9 straps
 foreach net {VDD VSS} {
   set net_object [$block findNet $net]

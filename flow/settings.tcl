@@ -63,6 +63,9 @@ set north_pin_pitch 0.576
 set south_order_head {ev_valid ev_ready dl_valid dl_ready}
 set south_bytes_ev 16
 set south_bytes_dl 20
+# With this set, the power grid stage moves every signal pin off the M5 tracks that come
+# within the layer's spacing of a supply strap reaching its edge of the core
+set north_pins_clear_of_straps 0
 
 # Routing layers
 # M1 holds only the cells' pins and rails; M8 and M9 carry the supply alone.
