@@ -207,6 +207,7 @@ $(RESULTS)/6_groute.odb: $(HASH)/groute
 	$(call run_stage,groute,$(RESULTS)/6_cts.odb,$@)
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/groute.log
 	@sed -n '/^Path classes: [a-z]* at/,/^Path classes: done/p' $(LOGS)/groute.log
+	@sed -n '/^Repaired:/,$$p' $(LOGS)/groute.log | grep -E 'RSZ-0032|GRT-9010|GRT-0752' || true
 
 groute: $(RESULTS)/6_groute.odb
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -1,7 +1,8 @@
-# Global-route probe: global route of the clock tree stage's database, without repair or
-# detailed route, to judge a floorplan or a change before any detailed route. Reports
-# overflow by layer, the crowded places, and setup and hold by path class on the global
-# routes' parasitics. Its database feeds no later stage.
+# Global-route probe: global route of the clock tree stage's database, then the route
+# stage's repair on those wires and its incremental global route, without detailed route,
+# to judge a floorplan or a change before any detailed route. Reports overflow by layer,
+# the crowded places, and setup and hold by path class on the global routes' parasitics,
+# before the repair and after it. Its database feeds no later stage.
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
@@ -23,3 +24,19 @@ foreach {check corner} {setup SS hold SS hold FF} {
 report_worst_slack -max -digits 1 > $reports/groute_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
 report_tns -digits 1 >> $reports/groute_summary.rpt
+
+# The route stage's repair and incremental global route (flow/route.tcl), so that the
+# overflow and slack that detailed routing would start from are seen here
+puts "Repaired: the route stage's repair on the global routes"
+global_route -start_incremental
+tune_bank_clock Route {estimate_parasitics -global_routing}
+tune_ingress_clock Route {estimate_parasitics -global_routing} 1
+read_sdc $sdc_file
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_repaired_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+foreach {check corner} {setup SS hold FF} {
+    path_class_table $check $corner "global-route estimates after repair"
+}
