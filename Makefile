@@ -2,10 +2,12 @@
 # the content of one of its inputs has changed, not its date.
 
 # Layout configuration: 1g25, the 1.25 GHz grade of release 1.5 (the default); 1g4, the
-# 1.4 GHz grade; or compact, the area-recovery derivative at 1.25 GHz in 80% of the grades'
-# die area. The last two are laid out afresh from the same RTL, each in a build folder of
-# its own, with its own settings (FLOW_GRADE_TCL, read after flow/settings.tcl), sign-off
-# configuration and views; the 1.4 GHz grade also has its own constraints.
+# 1.4 GHz grade; compact, the area-recovery derivative at 1.25 GHz in 80% of the grades'
+# die area; or depth12, the twelve-level derivative at 1.25 GHz with twelve banks. The last
+# three are laid out afresh, each in a build folder of its own, with its own settings
+# (FLOW_GRADE_TCL, read after flow/settings.tcl), sign-off configuration and views; the
+# 1.4 GHz grade also has its own constraints, and the twelve-level derivative its own design
+# file, which sets the RTL's depth.
 GRADE ?= 1g25
 FLOW_GRADE_TCL :=
 SIGNOFF_DEFINES :=
@@ -41,8 +43,25 @@ FLOW_GRADE_TCL := flow/grade_1g4.tcl
 # The 1.25 GHz grade's final layout, whose pins, pin order and outline the grade keeps
 GRADE_REF_BUILD ?= build/flow
 SIGNOFF_DEFINES := -D ref=$(GRADE_REF_BUILD)
+else ifeq ($(GRADE),depth12)
+DESIGN ?= signoff/mbp_slice_depth12.json
+HOLD_CONFIG ?= signoff/mbp_slice_depth12.common.toml
+FLOW_BUILD ?= build/flow_depth12
+SIGNOFF_CONFIG ?= signoff/mbp_slice_depth12.toml
+IDLE_CONFIG ?= signoff/mbp_slice_depth12_idle.toml
+ECO_BASE_COMMIT ?=
+VIEWS_DIR ?= views/depth12
+CHECKS_BUILD ?= build/checks_depth12
+PICTURE ?= doc/layout_depth12.png
+POWER_SOURCES ?= signoff/mbp_slice_depth12.power.toml
+FLOW_GRADE_TCL := flow/depth12.tcl
+SPEC_UTILIZATION := 65
+GRID_ESTIMATE_MW ?= 52.0
+# The 1.25 GHz grade's final layout, whose pin order the derivative keeps
+GRADE_REF_BUILD ?= build/flow
+SIGNOFF_DEFINES := -D ref=$(GRADE_REF_BUILD)
 else ifneq ($(GRADE),1g25)
-$(error GRADE is 1g25, 1g4 or compact, not $(GRADE))
+$(error GRADE is 1g25, 1g4, compact or depth12, not $(GRADE))
 endif
 export FLOW_GRADE_TCL SPEC_UTILIZATION
 
@@ -561,7 +580,7 @@ check-views-rejects: $(RESULTS)/9_final.odb $(SIGNOFF_RC)/SS.spef
 
 # Small copies of the 1.25 times drop maps for the documents
 IR_PICTURE_WIDTH ?= 700
-IR_PICTURE_SUFFIX = $(if $(filter compact,$(GRADE)),_compact)
+IR_PICTURE_SUFFIX = $(if $(filter compact depth12,$(GRADE)),_$(GRADE))
 ir-pictures:
 	@test -f $(FLOW_BUILD)/ir/VDD_1.25.png -a -f $(FLOW_BUILD)/ir/VSS_1.25.png || { echo "ir-pictures: run make ir first"; exit 1; }
 	convert $(FLOW_BUILD)/ir/VDD_1.25.png -resize $(IR_PICTURE_WIDTH)x doc/ir_vdd_1.25$(IR_PICTURE_SUFFIX).png
@@ -610,8 +629,8 @@ SIGNOFF_JOBS ?= 8
 # the committed views equal to the ones just built. The Liberty check runs beside the
 # sign-off command, and the marker check reads its drc report. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-slvt check-outline check-clocks check-spares idle-power xcheck check-assertions scan-flush drc-pins \
-    $(if $(filter 1g4,$(GRADE)),check-grade-match) $(if $(filter compact,$(GRADE)),check-floorplan)
-signoff: $(RESULTS)/final.gds $(if $(filter 1g4 compact,$(GRADE)),grade-ref)
+    $(if $(filter 1g4,$(GRADE)),check-grade-match) $(if $(filter compact depth12,$(GRADE)),check-floorplan)
+signoff: $(RESULTS)/final.gds $(if $(filter 1g4 compact depth12,$(GRADE)),grade-ref)
 	$(MAKE) -j 2 ir $(SIGNOFF_RC)/SS.spef
 	$(MAKE) handoff
 	@mkdir -p $(LOGS)
@@ -675,7 +694,7 @@ check-grade-match-rejects: $(RESULTS)/9_final.odb grade-ref
 # The 1.25 GHz grade's final layout in its own build folder, built by its own make, which
 # the 1.4 GHz grade's [frozen] and grid compare and the compact derivative's [frozen] read
 grade-ref:
-	@test "$(GRADE)" = 1g4 -o "$(GRADE)" = compact || { echo "grade-ref: a target of GRADE=1g4 or GRADE=compact"; exit 1; }
+	@test "$(GRADE)" = 1g4 -o "$(GRADE)" = compact -o "$(GRADE)" = depth12 || { echo "grade-ref: a target of GRADE=1g4, compact or depth12"; exit 1; }
 	@mkdir -p $(LOGS)
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory GRADE=1g25 FLOW_BUILD=$(GRADE_REF_BUILD) \
 	    $(GRADE_REF_BUILD)/9_final.odb > $(LOGS)/grade_ref.log 2>&1 || { tail -n 20 $(LOGS)/grade_ref.log; exit 1; }
