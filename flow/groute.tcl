@@ -6,6 +6,10 @@
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
+
+# The clock tree is built, so the constraints propagate its clocks, as in the route stage
+set clock_tree_built 1
+read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
