@@ -257,43 +257,53 @@ foreach bterm [$block getBTerms] {
 }
 judge pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] pins above $spec_top_signal_layer"
 
-# Signal pins on M5 tracks that come within the layer's spacing of a supply strap reaching
-# the pin's edge of the core (within a micron), which the wire leaving the pin can't run
-# beside. Held where the settings ask for pins clear of the straps; counted elsewhere.
+# South pins at one pitch, which the abutting fabric follows
+set south_x [lsort -integer [lmap entry $placed_south { lindex $entry 0 }]]
+set gaps {}
+foreach left [lrange $south_x 0 end-1] right [lrange $south_x 1 end] { lappend gaps [expr {$right - $left}] }
+set gaps [lsort -integer -unique $gaps]
+judge south_pitch [expr {[llength $gaps] == 1}] [expr {[llength $gaps] == 1 ? [format "%d pins at %.3f um" [llength $south_x] [um [lindex $gaps 0]]] : "[llength $gaps] different gaps, [um [lindex $gaps 0]] to [um [lindex $gaps end]] um"}]
+
+# Signal pins on M5 tracks whose wire would come closer to a supply strap reaching the
+# pin's edge of the core (within a micron) than the spacing that the layer's table asks
+# beside the strap's width: the wire leaving the pin can't run beside the strap. Held on
+# the north edge where the settings ask for it; counted everywhere.
 set core_box [$block getCoreArea]
 set pin_tech_layer [[ord::get_db_tech] findLayer $pin_layer]
-set pin_spacing [$pin_tech_layer getSpacing]
 set straps {}
 foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $pin_tech_layer || [$box getDX] >= [$box getDY]} continue
-            lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            set spacing [$pin_tech_layer getSpacing [$box getDX] [$box getDY]]
+            lappend straps [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}] [$box yMin] [$box yMax]]
         }
     }
 }
 set reach [expr {round(1.0 * $dbu)}]
-set on_straps {}
+set on_straps {north {} south {}}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set box [pin_box [$bterm getName]]
     if {$box eq "" || [$box getTechLayer] ne $pin_tech_layer} continue
-    set north_pin [expr {[$box yMax] == [$die yMax]}]
+    set edge [expr {[$box yMax] == [$die yMax] ? "north" : "south"}]
     foreach strap $straps {
         lassign $strap x0 x1 y0 y1
-        if {$north_pin ? $y1 < [$core_box yMax] - $reach : $y0 > [$core_box yMin] + $reach} continue
-        if {[$box xMax] + $pin_spacing > $x0 && [$box xMin] - $pin_spacing < $x1} {
-            lappend on_straps [format "%s at x = %.3f um" [$bterm getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+        if {$edge eq "north" ? $y1 < [$core_box yMax] - $reach : $y0 > [$core_box yMin] + $reach} continue
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+            dict lappend on_straps $edge [format "%s at x = %.3f um" [$bterm getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
             break
         }
     }
 }
-set strap_detail [expr {[llength $on_straps] ? "[llength $on_straps] on strap tracks, first [lrange $on_straps 0 3]" : "none on a strap track"}]
+set north_on [dict get $on_straps north]
+set north_detail [expr {[llength $north_on] ? "[llength $north_on] north pins on strap tracks, first [lrange $north_on 0 3]" : "no north pin on a strap track"}]
 if {$north_pins_clear_of_straps} {
-    judge pins_clear_of_straps [expr {![llength $on_straps]}] $strap_detail
+    judge pins_clear_of_straps [expr {![llength $north_on]}] $north_detail
 } else {
-    puts "INFO pins_clear_of_straps: not held in this configuration; $strap_detail"
+    puts "INFO pins_clear_of_straps: not held in this configuration; $north_detail"
 }
+puts "INFO south_pins_on_straps: [llength [dict get $on_straps south]] south pins on strap tracks, kept at the fabric's pitch"
 
 # Signal routing above the top signal layer, read from the DEF's NETS section
 set text [read [open $def_file]]

@@ -17,8 +17,9 @@ set utilization 0.65
 set bank_channel 13.8
 
 # Pins
-# The north pins keep off the M5 tracks that come within the layer's spacing of a core
-# strap (the design review's C3 of the compact derivative)
+# The north pins keep off the M5 tracks that come closer to a supply strap than the layer's
+# spacing beside it (design review, C3 and D6), at five tracks or more apart. The south row
+# keeps the fabric's single pitch.
 set north_pins_clear_of_straps 1
 
 # Clock tree, as the compact derivative: the trunk in the channel nearest clk, which

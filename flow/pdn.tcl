@@ -88,6 +88,9 @@ set west_vdd [feed_distance $core_left $first_vss $vdd_columns]
 set east_vdd [feed_distance $last_vdd $core_right $vdd_columns]
 set east_vss [feed_distance $last_vdd $core_right $vss_columns]
 set west_share [expr {$west_vss ** 2 / ($west_vss ** 2 + $west_vdd ** 2)}]
+if {$m8_west_vss_share ne ""} {
+  set west_share $m8_west_vss_share
+}
 set east_share [expr {$east_vdd ** 2 / ($east_vdd ** 2 + $east_vss ** 2)}]
 puts [format "pdn: M8 %.0f%% VSS west of x = %.1f um, %.0f%% VDD east of x = %.1f um" \
   [expr {100 * $west_share}] $first_vss [expr {100 * $east_share}] $last_vdd]
@@ -154,42 +157,42 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
-# Signal pins clear of the M5 straps
-# With north_pins_clear_of_straps set, every signal pin leaves any M5 track that comes
-# within the layer's spacing of a supply strap reaching its edge of the core, so that its
-# wire can leave the pin on M5. Each row of pins on an edge (the south row, clk and rst_n,
-# the north APB and scan row) keeps its order and its span: pins go in the row's order
-# to the first free track at or past their even share of the span and at least four
-# tracks past the last pin, from the row's end nearest the die's corner.
-proc strap_tracks {layer edge} {
-  global block dbu core_bottom core_top
+# North pins clear of the M5 straps
+# With north_pins_clear_of_straps set, each signal pin on the north edge leaves any M5
+# track whose wire would come closer to a supply strap reaching the core's north edge than
+# the spacing that the layer's table asks beside that strap's width (72 nm beside the
+# 120 nm straps), so that its wire can leave the pin on M5. The top routes to these pins;
+# the south row, which the fabric abuts at one pitch, stays as placed. Each north row (clk
+# and rst_n, the APB and scan row) keeps its order and its span: pins go in the row's order
+# to the first free track at or past their even share of the span and at least five tracks
+# past the last pin, from the row's end nearest the die's corner.
+proc strap_boxes {layer} {
+  global block dbu core_top
   set straps {}
   foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-        if {[$box dx] >= [$box dy]} continue
-        set y0 [expr {[$box yMin] / double($dbu)}]
-        set y1 [expr {[$box yMax] / double($dbu)}]
-        if {$edge eq "north" ? $y1 < $core_top - 1.0 : $y0 > $core_bottom + 1.0} continue
-        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        if {[$box getDX] >= [$box getDY]} continue
+        if {[$box yMax] / double($dbu) < $core_top - 1.0} continue
+        set spacing [[$box getTechLayer] getSpacing [$box getDX] [$box getDY]]
+        lappend straps [list [expr {([$box xMin] - $spacing) / double($dbu)}] [expr {([$box xMax] + $spacing) / double($dbu)}]]
       }
     }
   }
   return $straps
 }
-proc track_blocked {x straps half_width spacing} {
+proc track_blocked {x straps half_width} {
   foreach strap $straps {
     lassign $strap x0 x1
-    if {$x + $half_width + $spacing > $x0 + 1e-6 && $x - $half_width - $spacing < $x1 - 1e-6} { return 1 }
+    if {$x + $half_width > $x0 + 1e-6 && $x - $half_width < $x1 - 1e-6} { return 1 }
   }
   return 0
 }
 proc place_row_clear {pins straps from_east} {
-  global block dbu pin_grid pin_layer pin_size
-  set layer [[ord::get_db_tech] findLayer $pin_layer]
-  set spacing [expr {[$layer getSpacing] / double($dbu)}]
+  global pin_grid pin_layer pin_size dbu
   set half_width [expr {[lindex $pin_size 0] / 2.0}]
+  set floor [expr {5 * $pin_grid}]
   set rows {}
   foreach pin $pins {
     set box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
@@ -209,34 +212,47 @@ proc place_row_clear {pins straps from_east} {
     lassign $row x y name
     set target [expr {$first + $index * $step}]
     set track [expr {0.012 + round(($target - 0.012) / $pin_grid) * $pin_grid}]
-    if {$previous ne "" && $direction * ($track - $previous) < 4 * $pin_grid - 1e-6} {
-      set track [expr {$previous + $direction * 4 * $pin_grid}]
+    if {$previous ne "" && $direction * ($track - $previous) < $floor - 1e-6} {
+      set track [expr {$previous + $direction * $floor}]
     }
-    while {[track_blocked $track $straps $half_width $spacing]} {
+    while {[track_blocked $track $straps $half_width]} {
       set track [expr {$track + $direction * $pin_grid}]
     }
-    if {abs($track - $x) > 1e-6} { incr moved }
-    place_pin -pin_name $name -layer $pin_layer -location [list $track $y] -pin_size $pin_size -force_to_die_boundary
+    if {abs($track - $x) > 1e-6} {
+      incr moved
+      move_pin $name $track
+    }
     set previous $track
     incr index
   }
   return [list $count $moved [expr {$direction * ($previous - $last)}]]
 }
+
+# The pin's shape is moved in the database, since the pin placer would shift a pin off a
+# track that another pin of the row still holds
+proc move_pin {name x} {
+  global block dbu
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set half [expr {([$box xMax] - [$box xMin]) / 2}]
+  set centre [expr {round($x * $dbu)}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin $layer [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1
+}
 if {$north_pins_clear_of_straps} {
-  set rows {south {} centre {} north {}}
+  set rows {centre {} north {}}
   foreach pin [$block getBTerms] {
     if {[$pin getSigType] in {POWER GROUND}} continue
     set box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
-    if {[$box yMin] == [$die yMin]} {
-      dict lappend rows south $pin
-    } elseif {[$pin getName] in {clk rst_n}} {
-      dict lappend rows centre $pin
-    } else {
-      dict lappend rows north $pin
-    }
+    if {[$box yMax] != [$die yMax]} continue
+    dict lappend rows [expr {[$pin getName] in {clk rst_n} ? "centre" : "north"}] $pin
   }
-  foreach {row edge from_east} {south south 0 centre north 0 north north 1} {
-    lassign [place_row_clear [dict get $rows $row] [strap_tracks $pin_layer $edge] $from_east] count moved overrun
+  set straps [strap_boxes $pin_layer]
+  foreach {row from_east} {centre 0 north 1} {
+    lassign [place_row_clear [dict get $rows $row] $straps $from_east] count moved overrun
     puts [format "pdn: %s pins, %d of %d moved off strap tracks, the row %.3f um longer" $row $moved $count $overrun]
     if {$overrun > $pin_edge_margin - 1.0} {
       error "pdn: the $row row of pins runs to within a micron of the die's corner"

@@ -63,9 +63,14 @@ set north_pin_pitch 0.576
 set south_order_head {ev_valid ev_ready dl_valid dl_ready}
 set south_bytes_ev 16
 set south_bytes_dl 20
-# With this set, the power grid stage moves every signal pin off the M5 tracks that come
-# within the layer's spacing of a supply strap reaching its edge of the core
+# With this set, the power grid stage moves the north edge's signal pins off the M5 tracks
+# that come closer to a supply strap than the layer's spacing beside that strap
 set north_pins_clear_of_straps 0
+
+# Power grid
+# VSS share of the M8 tracks west of the first VSS bump column; empty takes the grid's rule
+# for a uniform load
+set m8_west_vss_share ""
 
 # Routing layers
 # M1 holds only the cells' pins and rails; M8 and M9 carry the supply alone.
