@@ -68,10 +68,25 @@ signoff_only() {
     signoff run signoff/mbp_slice.toml --only "$groups" --out "$out" -j 8
 }
 
-# The compact derivative is laid out beside the 1.25 GHz grade's steps, in a build folder of
-# its own, and its checks wait for it further down
-make GRADE=compact gds > "$LOG_DIR/compact_layout.log" 2>&1 &
-compact_layout=$!
+# The compact and twelve-level derivatives are laid out one after the other beside the 1.25
+# GHz grade's steps, each in a build folder of its own, and the twelve-level derivative's
+# testbench, coverage and mutants at depth 12 run beside them too; their checks wait for them
+# further down
+rm -f "$LOG_DIR"/*_layout.status
+{ make GRADE=compact gds > "$LOG_DIR/compact_layout.log" 2>&1; echo $? > "$LOG_DIR/compact_layout.status"
+  make GRADE=depth12 gds > "$LOG_DIR/depth12_layout.log" 2>&1; echo $? > "$LOG_DIR/depth12_layout.status"; } &
+layouts=$!
+signoff run signoff/mbp_slice_depth12.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_depth12 -j 4 \
+    > "$LOG_DIR/depth12_function.log" 2>&1 &
+depth12_function=$!
+
+# A background layout's outcome, once its status is written
+layout_done() {
+    local name=$1
+    while [ ! -f "$LOG_DIR/${name}_layout.status" ]; do sleep 5; done
+    cat "$LOG_DIR/${name}_layout.log"
+    return "$(cat "$LOG_DIR/${name}_layout.status")"
+}
 
 step function signoff_only lock,design,bench,coverage,mutants build/signoff/ci_function
 step flow make place
@@ -137,13 +152,7 @@ step grade_match_rejects make GRADE=1g4 check-grade-match-rejects GRADE_MATCH_VI
 # die area. Its layout ran beside the steps above; then the checks of its placed and final
 # layout, and sign-off's frozen check of its ports and pin order against the 1.25 GHz grade's
 # final layout.
-compact_layout_done() {
-    local status=0
-    wait "$compact_layout" || status=$?
-    cat "$LOG_DIR/compact_layout.log"
-    return $status
-}
-step compact_flow compact_layout_done
+step compact_flow layout_done compact
 step compact_floorplan make GRADE=compact check-floorplan
 step compact_outline make GRADE=compact check-outline
 step compact_outline_rejects_square_die rejects "FAIL outline_aspect" make GRADE=compact check-outline CHECK_EDIT=tests/faults/outline_square.tcl
@@ -154,6 +163,33 @@ step compact_spares make GRADE=compact check-spares
 step compact_scan_flush make GRADE=compact scan-flush
 step compact_pin_order signoff run signoff/mbp_slice_compact.toml --only frozen -D build=build/flow_compact -D ref=build/flow \
     --out build/signoff/ci_frozen_compact -j 4
+
+# The twelve-level derivative: the same RTL at depth 12 with twelve banks, in an outline of
+# its own. Its testbench, coverage and mutants at depth 12 and its layout ran beside the steps
+# above; then the checks of its placed and final layout, the pin check on a pin moved onto a
+# supply strap and on one too near it, and sign-off's frozen check of its ports and pin order.
+function_done() {
+    local status=0
+    wait "$depth12_function" || status=$?
+    cat "$LOG_DIR/depth12_function.log"
+    return $status
+}
+step depth12_function function_done
+step depth12_flow layout_done depth12
+wait "$layouts"
+step depth12_floorplan make GRADE=depth12 check-floorplan
+step depth12_floorplan_rejects_pin_on_strap rejects "FAIL pins_clear_of_straps: 1 north pins on strap tracks, first {pclk" \
+    make GRADE=depth12 check-floorplan CHECK_EDIT=tests/faults/pin_on_strap.tcl
+step depth12_floorplan_rejects_pin_near_strap rejects "FAIL pins_clear_of_straps: 1 north pins on strap tracks, first {pclk" \
+    make GRADE=depth12 check-floorplan CHECK_EDIT=tests/faults/pin_near_strap.tcl
+step depth12_outline make GRADE=depth12 check-outline
+step depth12_slvt make GRADE=depth12 check-slvt
+step depth12_path_classes make GRADE=depth12 PATH_STAGE=place path-classes
+step depth12_equivalence make GRADE=depth12 equiv
+step depth12_spares make GRADE=depth12 check-spares
+step depth12_scan_flush make GRADE=depth12 scan-flush
+step depth12_pin_order signoff run signoff/mbp_slice_depth12.toml --only frozen -D build=build/flow_depth12 -D ref=build/flow \
+    --out build/signoff/ci_frozen_depth12 -j 4
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
