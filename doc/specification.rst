@@ -287,6 +287,12 @@ alone move the count by half, and the specification's cell limit is 45,000.
 That leaves room for the clock tree, scan and repair, which took the routed
 design of run r05 to 25,377 cells.
 
+The twelve-level derivative (release 1.8) is the first layout at ``DEPTH`` 12. Its first
+synthesis, of release 1.5's RTL with the clock gates and the HOLD register, gave 20,232
+cells, 6,838 registers and 11,578 um2 (8,427 um2 of banks) at 7.0% SLVT, against the
+table's 20,192 cells at depth 12. The same synthesis at depth 14 gives 22,525 cells, 7,580
+registers and 13,318 um2 at 6.0% SLVT.
+
 Floorplan
 ---------
 
@@ -1500,8 +1506,369 @@ its register tree runs at a slew nearer sign-off's limit. What it gives up is ro
 core is 67% full after routing, the north pins are half as far apart, and the drop, on a
 third fewer bumps, is 0.3 to 0.4 points higher than the grades'.
 
+The twelve-level derivative
+--------------------------
+
+A product that publishes eight levels needs less held depth than fourteen, and takes a
+slice that holds twelve levels a side. The derivative is release 1.5's RTL with ``DEPTH``
+12: one define, ``MBP_DEPTH``, 14 unless the design file sets it, gives the top its depth,
+and the derivative's design file (``signoff/mbp_slice_depth12.json``) sets it to 12 for the
+RTL and the testbench. Nothing else in the RTL changes. The block then has twelve banks in
+three bank groups of four, and its ID register reads ``0x4D42500C``. Everything else is
+release 1.5's: ports, registers, HOLD, clocks, constraints, port budgets, pin edges, pin
+order and the testbench. ``make GRADE=depth12`` lays it out in ``build/flow_depth12``
+with the settings of ``flow/depth12.tcl``; its sign-off configuration is
+``mbp_slice_depth12`` and its views are in ``views/depth12``.
+
+.. list-table:: What differs from the 1.25 GHz grade
+   :header-rows: 1
+
+   * - Item
+     - 1.25 GHz grade
+     - Twelve-level derivative
+   * - Depth, banks, ID register
+     - 14, 14, ``0x4D42500E``
+     - 12, 12, ``0x4D42500C``
+   * - Die
+     - 214.272 x 133.920 um, 28,695.3 um2
+     - 178.848 x 111.780 um, 19,991.6 um2 (69.7%)
+   * - Core, 2.16 um inset
+     - 209.952 x 129.600 um, 480 rows
+     - 174.528 x 107.460 um, 398 rows
+   * - Starting utilization
+     - 51.8%
+     - 65.3%
+   * - South pins (292, same order)
+     - 0.672 um pitch
+     - 0.576 um pitch
+   * - North APB and scan pins (102, same order)
+     - 0.480 um pitch
+     - 0.240 to 0.720 um apart, off the M5 strap tracks
+   * - Bumps
+     - 12, three rows
+     - 8, two rows
+   * - Banks
+     - two rows of seven, 12 um channels
+     - two rows of six, 13.8 um channels (13.95 um on the bank grid)
+   * - Bank clock trunk, banks' advance at SS
+     - under the clock pin, 70 ps
+     - in the channel nearest the clock pin, 75 ps
+   * - Placement density, tree builder's slew aim
+     - 0.60, the libraries' own
+     - 0.70, 50 ps
+   * - LEF, Liberty, SPEF, GDS, scan order, spare map
+     - ``views``
+     - ``views/depth12``
+   * - Peak power on the workload's window
+     - 58.03 mW
+     - 49.71 mW
+
+The function apart from the depth, the registers, clocks, resets, modes, port budgets,
+uncertainties, derates, port drivers and loads, Vt rules, spare-cell rule, full scan with
+nine chains and the straps of the power grid are those of the 1.25 GHz grade. Sign-off's
+``frozen`` holds the ports and the pin order to that grade's final DEF.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Twelve banks and their logic at the compact derivative's starting utilization of about
+65% need a die of about 69.6% of the grades'. The die is 398 rows of 0.27 um and the
+2.16 um margin high, 1.6 times that wide on the site grid: 178.848 x 111.780 um, 69.7%.
+No multiple of eight rows falls between 68% and 70% at 1.6:1 (392 rows give 67.7% and 400
+give 70.3%), so, as in the compact derivative, the north banks stand on the M4 grid just
+below the core top. 396 rows (69.0%) started at 66.0%. ``make GRADE=depth12
+check-outline`` holds the ratio and reports a starting utilization of 65.3% (3,821 um2 of
+cells with scan flip-flops and 8,427 um2 of banks on 18,755 um2 of core).
+
+The 292 fabric pins spread over the south edge on M5 tracks at one pitch, 0.576 um, which
+the abutting fabric follows (``check-floorplan``'s ``south_pitch``). ``clk`` and
+``rst_n`` stay at the centre of the north edge, and the 102 APB and scan pins fill the
+north edge between the bank block's east end and the corner. In the compact derivative
+eight north pins stood on M5 tracks beside a supply strap (design review, C3), so the
+power grid stage now moves the north pins off every M5 track whose wire would come closer
+to a strap reaching the core's north edge than the 72 nm that M5's spacing table asks
+beside a 120 nm strap, keeping each row's order and span and at least five tracks between
+pins: 2 of the 2 centre pins and 44 of the 102 APB and scan pins moved, which leaves the
+APB pins 0.240 to 0.720 um apart (mostly 0.288 and 0.240 um). The south row is left at
+its pitch, because the fabric abuts it, and 23 of its pins stand on such tracks, as 24
+to 27 do in the released layouts; they route cleanly.
+
+Bumps
+~~~~~
+
+The bump rule is the grades': a 50 um grid whose first site is 25 um in from the
+south-west corner, columns alternating VDD and VSS from the west. Only the rows at y = 25
+and 75 um fall on a die 111.78 um high, so the derivative has eight bumps, four a rail,
+and the pads of the north row end 24.6 um short of the core top. Each instance draws from
+the nearest bump of each rail to first order (``make GRADE=depth12 bump-currents``). At
+the peak on the workload's window, 49.71 mW or 71.0 mA a rail:
+
+.. list-table:: Bump currents at the peak, nearest-bump split (mA)
+   :header-rows: 1
+
+   * - Column x (um)
+     - Rail
+     - South row, y = 25 um
+     - North row, y = 75 um
+   * - 25
+     - VDD
+     - 17.1
+     - 13.0
+   * - 75
+     - VSS
+     - 32.2
+     - 25.1
+   * - 125
+     - VDD
+     - 23.1
+     - 17.8
+   * - 175
+     - VSS
+     - 8.1
+     - 5.7
+
+The busiest bump is the south VSS bump under channel 2, where the logic band and the bank
+clock trunk meet. The 1.25 GHz grade's busiest carries 23.8 mA by the same split and the
+compact derivative's 45.4 mA.
+
+Power grid
+~~~~~~~~~~
+
+The grid was sized once for this outline, before the first reviewed detailed route, with
+the 1.25 times margin:
+
+- Each rail carries 92.9 mA at 1.25 times the derivative's 52.0 mW target, 23.2 mA a bump
+  on average, against 26.0 mA in the compact derivative and 17.3 mA in the grades. VDD is
+  fed at 77 via arrays and VSS at 98, 1.21 and 0.95 mA an array.
+- M8 and M9 are already the densest that the deck allows (Straps). The grades' M9
+  bundles under the bump columns, their M8 split by rail and the M5 to M7 mesh were kept.
+- The north band: at 1.25 times the target the north row of banks draws about 32.7 mA a
+  rail, 19 mA of it north of the pads. It rises on the two bundles of its rail, 28 um of
+  M9 at 0.401 ohm a square, 0.35 ohm over 24.6 um, and a load spread along a strap fed from
+  one end drops I R / 2, 3.3 mV or 0.5% of 0.70 V. The rest of the drop is lateral: the
+  worst point lies in channel 2, under the VSS column at x = 75 um and 40 to 60 um from
+  both VDD columns, where the M8 split of the west stretch gives VDD 32% of the tracks.
+- ``make GRADE=depth12 grid-estimate`` solved the grid on the clock tree stage's layout,
+  with each instance's power taken by name from the 1.25 GHz grade's sign-off report and
+  scaled to 52.0 mW. It read 2.24% on VDD at 1.25 times on the first baseline and 1.69% on
+  both rails on the reviewed floorplan, whose register tree stood lower in channel 2: the
+  estimate moves by a third with the placement. On the compact derivative the same method
+  on the released layout's clock tree stage read 1.72% against 2.32% measured, a factor of
+  1.35, which puts the reviewed floorplan at 2.28% at 1.25 times.
+- On one placement with only the grid changed, the west stretch's VSS share of 68% (the
+  rule for a uniform load), 55% and 50% read 1.69%/1.69%, 1.50%/1.80% and 1.48%/1.86% on
+  VDD/VSS at 1.25 times. The rule balances the rails best and was kept.
+
+``make GRADE=depth12 ir`` on the released layout reads 1.69% on VDD and 1.16% on VSS at
+the peak, and 2.11% and 1.45% at 1.25 times it, under the 2.4% and 3% limits (sign-off:
+1.69%). The worst VDD point is in the top row of channel 2, beside the bank clock gates,
+and the estimate was low by a factor of 1.30 after scaling to the measured power. The
+grid generator leaves out 19 M5 to M6 via sites on VSS under the south banks and 36 on VDD
+at the north banks' bottom edge, where an M6 strap overlaps an M5 strap's end by less than
+a via (design review, D9); the analysis includes them. The drop maps at 1.25 times are
+``doc/ir_vdd_1.25_depth12.png`` and ``doc/ir_vss_1.25_depth12.png``.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is the grades': the event and delta bytes enter and leave on the south
+edge, the port registers lie over their pins, the rank, update and window logic in the
+band under the banks and up the channels, and the APB logic and resets in the north-east
+corner under their pins. The twelve banks stand against the west edge in two rows of six
+columns. Mirrored columns (0, 2 and 4) face east and the others west, so each of the three
+channels is faced by four banks, two in each row, and the levels snake through
+neighbouring banks (column x = 2.160, 32.832, 49.680, 80.352, 97.200 and 127.872 um; the
+block ends at 144.592 um). A channel takes the 139 signal pins of each of its four banks,
+556 wires at its mouth, which need 12.1 um at about 46 vertical tracks a micron, as in the
+compact derivative, so the channels are 13.8 um. The halos are 2.16 um and the rows of
+banks are 0.96 um apart.
+
+The band under the banks is 22.5 um high (30.3 um in the compact derivative), and the east
+strip 30 um wide. Placement fills the band with the update loop's logic and puts the
+egress queue and most of the ingress logic in the east strip's south half, over the east
+end of their pins; their port registers stay over the pins. The clock pin stands at the
+centre of the north edge, over a bank, so the bank clock trunk stands in channel 2, the
+nearest, at x = 73.4 um, and the banks run 75 ps ahead of the registers.
+
+Closing the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline (run r24a) stopped at global route (``make groute``): no class failed setup
+before repair (the update loop had +64.8 ps), hold at FF failed before repair only at the
+ports and the bank write pins, and 6 tracks overflowed the router's 25% reserve, none
+short. Its figures turned out to be on ideal clocks. The floorplan, the grid calculation
+and the closure plan were reviewed once by reading (design review, D1 to D11). The fixes
+were: the probe now times on propagated clocks and also runs the route stage's repair and
+incremental global route; the pin rule moved to the north edge with the table's spacing;
+the drop estimate's calibration was taken like for like; and the hold margin and power
+were measured on the first reviewed layout before anything else was changed. On
+propagated clocks the reviewed probe (run r24b) starts the update loop at +26.3 ps before
+repair and +55.6 ps after it, every class at +7.0 ps or more in hold at FF, with 567 hold
+buffers and 1 track over the reserve.
+
+Four floorplan variants left 2 to 5 tracks over the reserve on the first probe (a row gap
+of 1.92 um, 14.7 um channels, a density of 0.65, and both the first two), none 0: the
+tracks lie in gcells that straddle a bank's pin strip where the rows of banks meet, and
+move between such strips and the channels' centres. The criterion is the detailed route's:
+0 violations.
+
+The first reviewed layout (run r24c) met every limit and every target of the project's own
+at once, so no closure attempt followed. The route stage's repair closed setup and hold
+on the global routes, and the scripted ECO stage, on the routed layout's own extraction,
+retuned the bank clock branches and mended the last 90 hold endpoints under the margin
+with 39 buffers and 55 resized cells. Its peak on the window is 49.71 mW, under the 52.0 mW
+target, and sign-off's hold at FF is +6.0 ps, where the flow's own extraction read 7.1 ps
+(``make GRADE=depth12 hold-compare``: 3 of 122 endpoints differ by more than 2 ps, the
+largest by 3.4 ps), so the 7 ps repair margin was kept.
+
+.. list-table:: Worst slack by path class on the released layout, sign-off's extraction (ps)
+   :header-rows: 1
+
+   * - Class
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - Update loop: forward select, rank, quantity select, result register
+     - +71.4
+     - +31.2
+     - +9.4
+   * - Bank read to the read and row registers
+     - +496.2
+     - +24.9
+     - +7.0
+   * - Write data and addresses at the bank pins
+     - +324.2
+     - +79.9
+     - +27.1
+   * - Registers beside the banks
+     - +121.4
+     - +123.6
+     - +54.4
+   * - Ingress credits, tags and forward selects
+     - +261.8
+     - +29.6
+     - +6.8
+   * - From the event register
+     - +197.9
+     - +44.6
+     - +7.8
+   * - Egress queue and output register
+     - +113.5
+     - +54.2
+     - +21.2
+   * - APB registers and event counters
+     - +60.7
+     - +36.6
+     - +9.1
+   * - Fabric ports
+     - +99.8
+     - +22.5
+     - +6.5
+   * - Resets
+     - +180.9
+     - +53.9
+     - +21.4
+   * - Scan shift hops, timed in ``func`` too
+     - +190.6
+     - +25.1
+     - +6.8
+
+Sign-off's own worst setup and hold are +60.7 ps and +6.0 ps. Hold at FF is the only
+figure within 10 ps of zero: the fabric ports (39 endpoints under 10 ps), the scan hops
+(132), the ingress unit (16), the bank reads (83), the paths from the event register (3),
+the APB side (5) and the update loop (5).
+
+.. list-table:: What twelve banks gave back
+   :header-rows: 1
+
+   * - Figure
+     - 1.25 GHz grade (release 1.5)
+     - Compact derivative (release 1.7)
+     - Twelve-level derivative
+   * - Die area
+     - 28,695.3 um2
+     - 22,890.5 um2 (79.8%)
+     - 19,991.6 um2 (69.7%)
+   * - Core area
+     - 27,209.8 um2
+     - 21,565.7 um2
+     - 18,754.8 um2
+   * - Starting utilization, banks included
+     - 51.8%
+     - 65.2%
+     - 65.3%
+   * - Utilization of the final layout, fill aside
+     - 53.4%
+     - 67.4%
+     - 68.4%
+   * - Logic cells, placed cells, cell area
+     - 22,453, 26,437, 4,689.6 um2
+     - 22,453, 26,779, 4,698.1 um2
+     - 20,162, 24,638, 4,301.1 um2
+   * - Wire length
+     - 303,270 um
+     - 302,139 um
+     - 270,764 um
+   * - Clock insertion at SS, skew, slew
+     - 241 ps, 38.1 ps, 29.7 ps
+     - 247 ps, 45.2 ps, 32.5 ps
+     - 254 ps, 37.5 ps, 29.4 ps
+   * - Setup at SS, hold at FF
+     - +65.5 ps, +5.9 ps
+     - +65.8 ps, +4.6 ps
+     - +60.7 ps, +6.0 ps
+   * - Peak on the workload window, leakage, idle
+     - 58.03 mW, 1.86 mW, 3.47 mW
+     - 58.03 mW, 1.85 mW, 3.36 mW
+     - 49.71 mW, 1.59 mW, 3.13 mW
+   * - SLVT share of the final netlist
+     - 8.4%
+     - 5.9%
+     - 5.1%
+   * - Bumps, worst drop at 1.0 and 1.25 times the peak
+     - 12, 1.55% and 1.94% (VSS)
+     - 8, 1.86% and 2.32% (VDD)
+     - 8, 1.69% and 2.11% (VDD)
+
+.. list-table:: Power by group on the workload window at TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.25 GHz grade (release 1.5)
+     - Compact derivative
+     - Twelve-level derivative
+   * - Banks
+     - 41.85
+     - 41.83
+     - 35.03
+   * - Register clock tree
+     - 3.73
+     - 3.58
+     - 3.43
+   * - Registers
+     - 8.31
+     - 8.36
+     - 7.43
+   * - Logic
+     - 4.14
+     - 4.27
+     - 3.82
+   * - Total (leakage in each group)
+     - 58.03
+     - 58.03
+     - 49.71
+
+Two fewer banks take 6.8 mW off the banks' 41.85 mW, more than the 2/14 (6.0 mW) that the
+target assumed. The registers, tree and logic give back 1.5 mW more against the grade
+(14.68 mW against 16.18 mW), from 742 fewer registers and 10% less wire, so the peak lands
+2.3 mW under the target.
+
 Sign-off state
 --------------
+
+The twelve-level derivative of release 1.8 (The twelve-level derivative, above) ends its
+whole sign-off in SIGNOFF OPEN on the M4.S.2 row of its own configuration, with every
+other check and every own check passing (Runs, release 1.8).
 
 The compact derivative of release 1.7 (The compact derivative, above) ends its whole
 sign-off in SIGNOFF OPEN on the M4.S.2 row of its own configuration, with every other
