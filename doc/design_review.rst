@@ -634,9 +634,122 @@ author, before any detailed route of the derivative. Its rows are C1 to C17.
        agreement with the chip's integrator is recorded.
      - Integration notes, The compact derivative
 
+The twelve-level derivative's floorplan, grid calculation and closure plan, with the
+baseline's placed and global-route results (run r24a), were reviewed once by reading,
+independently of their author. Its rows are D1 to D11. One detailed route of the
+derivative had already run by then, by mistake (D11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The global-route probe read the constraints of a stage before the clock tree, so it
+       timed on ideal clocks: the bank clock tuning saw no latency, its repair added 859
+       hold buffers, and its tables, its residual overflow and the comparison of four
+       floorplan variants did not describe what the route stage starts from (setup +18.0 ps
+       and hold -26.5 ps there).
+     - blocker
+     - The probe reads the constraints with the tree built. Its new baseline (r24b) starts
+       at +26.3 ps on the update loop before repair and +55.6 ps after it, with hold at FF
+       at +7.0 ps or more in every class after repair.
+     - ``make GRADE=depth12 groute``, r24b
+   * - D2
+     - The drop estimate showed no margin. Its calibration came from the compact
+       derivative's first layout; the like-for-like factor, the released layout's own clock
+       tree stage against its measured drop, is 1.35, which puts 2.24% at 3.02% against 3%.
+     - blocker
+     - The estimate was run again on the reviewed floorplan: 1.69% on both rails at 1.25
+       times, 2.28% with the factor of 1.35. The first baseline's 2.24% came from a
+       placement whose register tree stood at the top of channel 2; the spread between
+       placements is recorded in the specification. The grid was kept, and the measured
+       drop decides.
+     - ``make GRADE=depth12 grid-estimate``, ``make GRADE=depth12 ir``, r24c
+   * - D3
+     - The worst point lies in channel 2, under the VSS column and 40 to 60 um from both
+       VDD columns, where the M8 split of the west stretch gives VDD 32% of the tracks. The
+       north band adds only about 3 mV of it.
+     - major
+     - On one placement, with only the grid changed, the west stretch's VSS share of 68%
+       (the rule), 55% and 50% gave 1.69%/1.69%, 1.50%/1.80% and 1.48%/1.86% on VDD/VSS at
+       1.25 times: the rule balances the rails best, and was kept. The trunk stays in
+       channel 2, nearest the clock pin.
+     - Runs, r24b
+   * - D4
+     - Hold at FF was thinner than the plan said: +6.8 ps on the flow's own extraction in
+       the unplanned route, and sign-off's extraction read up to 4.4 ps less in the compact
+       derivative. The class from the event register, the compact derivative's worst, was
+       not named.
+     - major
+     - ``make GRADE=depth12 hold-compare`` and sign-off's hold at FF were measured on the
+       first reviewed layout before the margin was settled.
+     - ``make GRADE=depth12 hold-compare``, sign-off r24c
+   * - D5
+     - The pin re-placement moved south pins too, giving 40 of the 291 south gaps other
+       widths, while the fabric abuts the south edge at one pitch, and it let ten north
+       gaps fall to four tracks.
+     - major
+     - Only the north rows move, at five tracks or more apart; the south row keeps one
+       pitch, which a new item holds in every layout. 23 south pins stand on strap tracks,
+       as 24 to 27 do in the released layouts, and route cleanly.
+     - ``make check-floorplan`` (``south_pitch``, ``pins_clear_of_straps``)
+   * - D6
+     - The strap clearance used M5's 24 nm minimum spacing, while the layer's table asks
+       72 nm beside a strap of 120 nm; 32 pins stood 24 to 56 nm from a strap, and the
+       check repeated the flow's rule, so it could not see it.
+     - minor
+     - Both the grid stage and the check take the spacing from the table for the strap's
+       width. A second bad input puts ``pclk`` 48 nm from a strap, and the check fails it.
+     - CI ``depth12_floorplan_rejects_pin_near_strap``
+   * - D7
+     - The residual tracks over the router's reserve lie in gcells that straddle a bank's
+       pin strip where the two rows of banks meet; the probe's count is not the acceptance
+       criterion.
+     - minor
+     - Accepted: the criterion is 0 violations after detailed routing and a clean ``drc``
+       apart from M4.S.2. The reviewed probe left 1 track over the reserve, no edge short.
+     - ``routing``, ``drc``, r24c
+   * - D8
+     - The power evidence was circular, since the estimate is scaled to 52.0 mW; unscaled
+       it left about 2.3 mW before the route's hold buffers and Vt changes.
+     - minor
+     - Sign-off's power check on the workload window decides, on the first reviewed
+       layout.
+     - ``power``, r24c
+   * - D9
+     - The grid generator leaves out 19 M5 to M6 via sites on VSS at the ends of the core
+       M5 straps under the south banks and 36 on VDD at the north banks' bottom edge, where
+       an M6 strap overlaps an M5 strap's end by less than a via.
+     - minor
+     - Not changed: every strap keeps its other crossings, and the drop analysis includes
+       the missing sites. Any other row gap moves them, and none removes them.
+     - ``make GRADE=depth12 ir``, ``grid``
+   * - D10
+     - Several of the plan's figures differed from the logs: the bank columns' x, the bank
+       block's east end, the north pitch and the hold buffer count.
+     - minor
+     - The specification gives the logs' figures: columns at x = 2.160, 32.832, 49.680,
+       80.352, 97.200 and 127.872 um, the block ending at 144.592 um, north pins at
+       0.288 um or more.
+     - Specification, The twelve-level derivative
+   * - D11
+     - The build folder held a routed layout made before the review, which the plan did not
+       mention: a ``make -p`` meant to print one variable also made the default target.
+     - minor
+     - Its logs were kept aside. Its figures appear only where the review quoted them (D1,
+       D4, D7), no setting was chosen from it, and the derivative was laid out again after
+       the review's fixes.
+     - Runs, r24
+
 Every row is closed by its test or run. The whole sign-off runs r08, r10, r11, r13 and
 r14 (the last three on the builds of releases 1.0, 1.1 and 1.2) pass every check but
 ``drc``, whose one failing rule, M4.S.2, lies in the banks' own LEF geometry and stands as
 the sign-off command's fault in the pending list (Runs, r08 to r14). The 1.4 GHz grade's
-whole sign-off (Runs, release 1.6) and the compact derivative's (Runs, release 1.7) end
-the same way on their own configurations' rows. The block is therefore not signed off.
+whole sign-off (Runs, release 1.6), the compact derivative's (Runs, release 1.7) and the
+twelve-level derivative's (Runs, release 1.8) end the same way on their own
+configurations' rows. The block is therefore not signed off.
