@@ -394,3 +394,102 @@ the 3% budget to the package and bumps, against 0.95 in the grades.
 Use the derivative's own Liberty models and LEF, never the grades': its clock arrivals,
 port register placement and pin positions differ even though the budgets are the same.
 ``make GRADE=compact handoff`` writes them one corner a session, as for the grades.
+
+The twelve-level derivative
+---------------------------
+
+The derivative holds twelve levels a side where the grades hold fourteen, for a product
+that publishes eight levels (specification, The twelve-level derivative). It is release
+1.5's RTL with ``DEPTH`` 12, so it has twelve banks, and its ID register reads
+``0x4D42500C`` where the grades' read ``0x4D42500E``. Its ports, registers, HOLD register,
+clocks, resets, scan, APB side, port budgets, pin edges and pin order are those of the
+1.25 GHz grade, so the fabric, the APB bus, the tester and the software see the same
+block. Its outline, pin positions, bump map, grid, LEF, Liberty models, GDS, netlist, SPEF
+and spare map are its own, in ``views/depth12`` and ``build/flow_depth12/handoff``.
+
+.. list-table:: What the top sees differently
+   :header-rows: 1
+
+   * - Item
+     - 1.25 GHz grade
+     - Twelve-level derivative
+   * - Levels a side, banks, ID register
+     - 14, 14, ``0x4D42500E``
+     - 12, 12, ``0x4D42500C``
+   * - Outline
+     - 214.272 x 133.920 um
+     - 178.848 x 111.780 um
+   * - South pins, 292 in the same order
+     - M5, 0.672 um pitch, first pin (``ev_valid``) at x = 9.372 um
+     - M5, 0.576 um pitch, first pin at x = 5.628 um
+   * - North APB and scan pins, 102 in the same order
+     - M5, 0.480 um pitch
+     - M5, 0.240 to 0.720 um apart, none on an M5 track beside a strap, from x = 146.652 um
+       to 175.836 um
+   * - ``clk``, ``rst_n``
+     - at the north centre
+     - at the north centre, x = 89.820 and 90.060 um
+   * - Bumps inside the die
+     - 12: columns at x = 25, 75, 125, 175 um, rows at y = 25, 75, 125 um
+     - 8: the same columns, rows at y = 25 and 75 um
+   * - Supply straps and M9 over the block
+     - M9 bundles under the bump columns; the top may route on M9 between them
+     - the same
+   * - Mean ``clk`` arrival at the registers, SS
+     - 241.0 ps
+     - 253.6 ps
+   * - Hold inside the block at FF
+     - +5.9 ps
+     - +6.0 ps
+   * - Peak power on the workload window, idle
+     - 58.03 mW, 3.47 mW
+     - 49.71 mW, 3.13 mW
+
+The fabric that abuts the derivative must place its own pins at the new pitch, in the
+same order; ``views/depth12/mbp_slice_pins.csv`` gives every pin's place. The north APB and
+scan pins are no longer evenly spaced: they keep off the M5 tracks beside the block's
+supply straps, at least five tracks apart. The package must put its bumps on the same 50 um
+grid: the die takes eight of them, four a rail. The block's own drop is 1.69% at the peak
+on its worst rail and 2.11% at 1.25 times, which leaves 0.89 points of the 3% budget to
+the package and bumps. Use the derivative's own Liberty models and LEF, never the
+grades': the depth changes no port or budget, but the clock arrivals, port register
+placement and pin positions are its own. Software that reads the ID register sees the
+depth in its low byte.
+
+Bump currents of every layout
+-----------------------------
+
+Each instance draws from the nearest bump of each rail to first order (``make
+bump-currents`` on each layout's peak on the workload's window). The grid's own solver
+shares each load between several bumps by resistance, which this split does not model.
+No bump current rating is known to the block: the package's rating per bump must be
+checked against the busiest bump of the layout that the chip takes.
+
+.. list-table:: Busiest bump at the peak, nearest-bump split
+   :header-rows: 1
+
+   * - Layout
+     - Peak on the window
+     - Bumps
+     - Busiest bump
+     - Current
+   * - 1.25 GHz grade (release 1.5)
+     - 58.03 mW
+     - 12
+     - VSS at x = 75, y = 75 um
+     - 23.8 mA
+   * - 1.4 GHz grade (release 1.6)
+     - 65.47 mW
+     - 12
+     - VSS at x = 75, y = 75 um
+     - 26.8 mA
+   * - Compact derivative (release 1.7)
+     - 58.03 mW
+     - 8
+     - VSS at x = 75, y = 75 um
+     - 45.4 mA
+   * - Twelve-level derivative (release 1.8)
+     - 49.71 mW
+     - 8
+     - VSS at x = 75, y = 25 um
+     - 32.2 mA
