@@ -354,11 +354,49 @@ the standard cell area without fill, taps and banks.
      - 622
      - ``r22_release_1_7.rst``
 
+   * - r24a
+     - twelve-level derivative, baseline (``make GRADE=depth12 groute``), ideal clocks
+     - global route
+     - +64.8
+     - 0
+     - -9.0
+     - 6 over the reserve
+     - not run
+     - 
+     - 
+     - ``r24_release_1_8.rst``
+   * - r24b
+     - twelve-level derivative, reviewed floorplan and probe, propagated clocks
+     - global route and the route stage's repair
+     - +55.6
+     - 0
+     - +7.0
+     - 1 over the reserve
+     - not run
+     - 
+     - 
+     - ``r24_release_1_8.rst``
+   * - r24c
+     - twelve-level derivative, first reviewed layout, with drop maps, hand-off and views
+     - GDS, whole sign-off
+     - +60.7
+     - 0
+     - +6.0
+     - 0 violations
+     - 0 (deck: 100)
+     - 4,301.1
+     - 668
+     - ``r24_release_1_8.rst``
+
 Runs r20a to r21 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
 sign-off's timing groups on its own extraction at 0.714 ns. Runs r22a to r22 are of the
 compact derivative (``make GRADE=compact``): r22a to r22c stop at global route, where the
 slack is the worst class of ``make groute`` before the route stage's repair and the hold
-is at FF before its hold repair; r22d, r22 and r23 give sign-off's timing groups. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
+is at FF before its hold repair; r22d, r22 and r23 give sign-off's timing groups. Runs
+r24a to r24c are of the twelve-level derivative (``make GRADE=depth12``): r24a's probe
+timed on ideal clocks, as every probe before it did (design review, D1), and gives the
+hold at FF before repair; r24b gives the slack after the route stage's repair on
+propagated clocks; r24c gives sign-off's timing groups. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
 which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them
 SLVT (6.7%).
