@@ -6,11 +6,13 @@ of 128 instruments, one level in each of 14 banks of `fakeram_256x64`, takes one
 order event every two cycles from the matching core on a 128-bit valid/ready
 port and sends up to two book deltas for each event to the feed publisher on a
 160-bit port, one every cycle at full rate: 200 Gb/s at 1.25 GHz. It is one
-flat ASAP7 block, with APB registers on a 100 MHz clock of their own. It comes in three
+flat ASAP7 block, with APB registers on a 100 MHz clock of their own. It comes in four
 layouts of one RTL: the 1.25 GHz grade (releases 1.0 to 1.5); the 1.4 GHz grade (release
 1.6, 224 Gb/s), a layout of its own in the same outline, with the same pins, bump map and
-grid; and the compact derivative (release 1.7), the 1.25 GHz block in 80% of that die area,
-with its own outline, pin positions and bump map and the same pins in the same order.
+grid; the compact derivative (release 1.7), the 1.25 GHz block in 80% of that die area,
+with its own outline, pin positions and bump map and the same pins in the same order; and
+the twelve-level derivative (release 1.8), the same RTL at a depth of 12, with twelve
+banks, in 70% of the grades' die area and its own outline, pin positions, bump map and grid.
 
 <img src="doc/layout.png" alt="Placed cells of mbp_slice by unit, with the banks numbered by level" width="560">
 
@@ -27,6 +29,12 @@ r20 of release 1.6 (`make GRADE=1g4 picture PICTURE=doc/layout_1g4.png`).
 
 The compact derivative's layout in its own outline of 191.376 x 119.610 um, its 43 spare
 modules all free, from run r22 of release 1.7 (`make GRADE=compact picture`).
+
+<img src="doc/layout_depth12.png" alt="Placed cells of the twelve-level derivative by unit" width="560">
+
+The twelve-level derivative's layout in its own outline of 178.848 x 111.780 um, twelve
+banks in two rows of six, its 43 spare modules all free, from run r24 of release 1.8
+(`make GRADE=depth12 picture`).
 
 The block is **not signed off**. Release 1.5 (commit 183b8fe, run r19, under
 [Releases](#releases)) adds the HOLD register, which stops the delta output at a delta
@@ -45,6 +53,10 @@ of its own of release 1.5's RTL in the same outline; its sign-off run ends the s
 open on the same rule of its own configuration. Release 1.7 adds the compact derivative,
 release 1.5's RTL at 1.25 GHz laid out again in 79.8% of the die area, which meets every
 limit and every target of its own but the same M4.S.2 rule, and ends open the same way.
+Release 1.8 adds the twelve-level derivative, release 1.5's RTL at a depth of 12 (one
+define, set by its design file) in 69.7% of the die area, which meets every limit of its
+own locked file and every target of the project's own but the same M4.S.2 rule, and ends
+open the same way.
 
 ## Targets and results
 
@@ -159,6 +171,51 @@ signoff` on a clean checkout of the release commit a1fc98a, rebuilt the same dat
 | Hand-off views | committed views equal to the rebuilt ones | 8 of 8 equal (`views/compact`) | sign-off r22 (rebuilt) |
 | Liberty model against the block | own check, 2 ps | within 0.31 ps at SS, 0.34 at TT and 0.17 at FF, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make GRADE=compact check-views`, r22 |
 
+### Twelve-level derivative
+
+Figures are from the derivative's whole sign-off run on the working build of release 1.8
+([record](runs/r24_release_1_8.rst)) and the project's own checks on the same build,
+except where a row names another source. The release run r25, `make GRADE=depth12
+signoff` on a clean checkout of the release commit, is recorded under
+[Releases](#releases). The 1.25 GHz grade's figure (release 1.5, r19) stands in brackets.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.25 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps | setup +60.7 ps [+65.5] | sign-off r24, `func` at SS |
+| Hold | SS and FF, 10 ps | +6.0 ps (FF) [+5.9], +21.9 ps (SS) [+25.7] | sign-off r24 |
+| Classes within 10 ps of zero | reported | hold at FF only: ports +6.5 ps, scan hops +6.8, ingress +6.8, bank reads +7.0, from the event register +7.8, APB +9.1, update loop +9.4 | `make GRADE=depth12 path-classes`, r24 |
+| Scan shift | 100 MHz | setup +598.7 ps, hold +6.0 ps | sign-off r24, `shift` |
+| Port budgets | 320 ps in, 360 ps out; APB 4 ns | met, in `func` and `shift` | sign-off r24 (`sdc`, `slack`) |
+| Port register skew | 5% of the period, 40 ps | 23.9 ps [29.1] | sign-off r24 |
+| Bank clock advance | 60 to 80 ps ahead of the registers at SS | 74.7 to 76.0 ps (aim 75) [68.7 to 70.7] | `make GRADE=depth12 check-clocks`, r24 |
+| Egress | at least 200 Gb/s | 200.00 Gb/s | sign-off r24, testbench workload run at depth 12 |
+| Event to first delta | at most 9 cycles | 7 cycles | sign-off r24 |
+| Cells | at most 40,400 | 20,162 logic cells, 24,638 placed [26,437] | sign-off r24 |
+| SLVT share | at most 35% of cells | 5.1% of the final netlist [8.4%] | `make GRADE=depth12 check-slvt`, r24 |
+| Die area | 19,512.8 to 20,086.7 um2 | 19,991.6 um2 (178.848 x 111.780 um), 69.7% of 28,695.3 | sign-off r24 (`goals`) |
+| Outline | 1.6:1, starting utilization near 65% | 1.6000:1, 65.3% | `make GRADE=depth12 check-outline`, r24 |
+| Pin order | the 1.25 GHz grade's ports and order | unchanged (`frozen`: ports, pin_order); 292 south pins at 0.576 um; north pins off the M5 strap tracks | sign-off r24, `make GRADE=depth12 check-floorplan` |
+| Static drop, sign-off | 2.4% at the workload's power | 1.69% (VDD) at 49.7 mW [1.55%] | sign-off r24 |
+| Static drop, own analysis | 3% at 1.25 times the workload's power | 2.11% (VDD), 1.45% (VSS) at 62.1 mW [1.94%] | `make GRADE=depth12 ir`, r24 |
+| Peak power, sustained window | at most 52.0 mW | 49.71 mW [58.03], banks 35.03 mW [41.85]; wire 270,764 um [303,270] | sign-off r24 |
+| Idle power | at most 10 mW at TT | 3.13 mW [3.47]; leakage 1.59 mW [1.86] | `make GRADE=depth12 idle-power`, r24 |
+| Spare cells | every core flip-flop within 20 um of a module | 43 modules, 559 cells, worst 16.1 um | `make GRADE=depth12 check-spares`, r24 |
+| Full scan | every register in a chain | 9 chains, 6,838 flip-flops | `make GRADE=depth12 scan-flush`, r24 |
+| Routing, LVS | M1 to M7 signals, 0 router violations, clean | 0 violations, LVS pass | sign-off r24 |
+| DRC | no class beyond a stock block's | **M4.S.2 at bank pins (100 in 44 windows)**, the command's fault, open | sign-off r24 and `make GRADE=depth12 drc-pins` |
+| Testbench, coverage, mutants at depth 12 | as the 1.25 GHz grade | 14 of 14 items; lines and branches 100% (320 and 131); mutants 30 of 30, control 20 of 20 | sign-off r24 |
+| Hand-off views | committed views equal to the rebuilt ones | 8 views in `views/depth12` | sign-off r25 (rebuilt) |
+| Liberty model against the block | own check, 2 ps | within 0.01 ps at SS and FF and 0.20 ps at TT, on 2,112 setup and hold and 2,496 clock-to-output points a corner | `make GRADE=depth12 check-views`, r24 |
+
+### What CI runs and what only the release run covers
+
+| Configuration | CI (`make ci`) | Only the whole sign-off (`make signoff`) |
+|---|---|---|
+| 1.25 GHz grade | testbench, coverage and mutants at depth 14; the flow to placement and its checks; the flow's bad inputs; reset check, equivalence, early sign-off, assertions, HOLD bench, spares and scan flush on the final layout | drop, power, idle power, views and their check, the rest of sign-off |
+| 1.4 GHz grade | testbench at 1.4 GHz, layout to GDS, floorplan, outline, SLVT, placed path classes, equivalence, spares, scan flush, grade match with its bad inputs, a late port register | coverage and mutants at 1.4 GHz, drop, power, views and their check, the rest of sign-off |
+| Compact derivative | layout to GDS, floorplan, outline with a bad input, SLVT, placed path classes, equivalence, spares, scan flush, `frozen` | drop, power, idle power, views and their check, the rest of sign-off |
+| Twelve-level derivative | testbench, coverage and mutants at depth 12; layout to GDS, floorplan with two bad pin inputs, outline, SLVT, placed path classes, equivalence, spares, scan flush, `frozen` | drop, power, idle power, views and their check, the assertion runs and the reset check at depth 12, `hold-compare`, the rest of sign-off |
+
 ## Power
 
 Release 1.2's sign-off power check ran over the whole workload run. Since release 1.3 it
@@ -261,6 +318,21 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   pins are 0.240 um apart, and the fabric must follow the south pins' new 0.624 um pitch.
   CI lays the derivative out and runs its layout checks and sign-off's `frozen`, but not
   its drop, power or views, which the whole sign-off runs.
+- **Twelve-level derivative**: drc is open on its own M4.S.2 row (100 markers in the 44
+  windows of the default draw, the same `tool:` reason; `make GRADE=depth12 drc-pins`
+  passes). Hold at FF is +6.0 ps; the flow's own extraction reads up to 3.4 ps more than
+  sign-off's at three of 122 endpoints (`make GRADE=depth12 hold-compare`). The drop
+  estimate before routing moved by a third between two placements of the same floorplan
+  (1.69% and 2.24% at 1.25 times) and read low by a factor of 1.30 against the measured
+  2.11%. 23 south pins stand on M5 tracks beside a supply strap, since the fabric abuts
+  that edge at one pitch; the north pins keep off them. The grid generator leaves out 55
+  M5 to M6 via sites at the bank rows' edges (design review, D9). A detailed route of the
+  derivative ran before the review by mistake and was set aside (Runs, r24). The
+  testbench's idle bus no longer draws HOLD's register index, a change that the run at
+  depth 12 called for although it is no assumption of fourteen levels (Runs, r24). The
+  drop was analysed on the workload, not on a stream that writes every bank; no bump
+  rating is known, and the busiest bump carries 32.2 mA (integration notes, Bump currents
+  of every layout).
 - **Weaknesses**: the middle event register, which copies the event register on the same
   edge, took 76 hold buffers when the event register moved ahead of the tree, and the
   hold buffers into the row register move with each clock tree; hold at FF is +5.9 ps.
@@ -273,7 +345,10 @@ The RTL was frozen at commit cf1b106 and changed after it in release 1.3, for th
 above, and in release 1.5, for the HOLD register, which is made in metal on release
 1.4's layout (specification, section RTL freeze). The grades' outline stays fixed at a
 die of 214.272 x 133.920 um and a core of 209.952 x 129.600 um; the compact derivative's
-is 191.376 x 119.610 um with a core of 187.056 x 115.290 um.
+is 191.376 x 119.610 um with a core of 187.056 x 115.290 um, and the twelve-level
+derivative's 178.848 x 111.780 um with a core of 174.528 x 107.460 um. The RTL's depth
+comes from one define since release 1.8, which the three released layouts' netlists do
+not see: they rebuild their recorded databases.
 
 ## Releases
 
@@ -285,6 +360,28 @@ then `signoff run signoff/mbp_slice.toml --release` runs on that build. Releases
 1.4 have their own, and release 1.5 patches release 1.4's in metal. Release 1.4's commit
 stays buildable: release 1.5's flow builds it from that commit (`make base`) and holds
 its database to the recorded sha256 (420b333f...).
+
+### Release 1.8
+
+The twelve-level derivative ([record](runs/r24_release_1_8.rst)): release 1.5's RTL at
+`DEPTH` 12, with twelve banks, laid out afresh at 1.25 GHz in a die of 178.848 x 111.780
+um, 69.7% of the grades' (specification, The twelve-level derivative), built by `make
+GRADE=depth12` and signed off with `signoff/mbp_slice_depth12.toml`, views in
+`views/depth12`. The RTL's depth now comes from one define, `MBP_DEPTH`, 14 unless the
+design file sets it, and the testbench takes its depth from the same define; at depth 14
+the netlists of the three released layouts are byte for byte those of their records, and
+the ten testbench runs print the same lines. At depth 12 one run showed a sampling race of
+the testbench's idle APB bus, mended in the bench alone (Runs, r24). The ports, registers,
+clocks, budgets and pin order are the 1.25 GHz grade's, at new positions, with the north
+pins off the M5 strap tracks, on a bump map of eight bumps by the same rule and the
+grades' straps. The baseline, to global route, met every setup class; the review (design
+review, D1 to D11) found the probe timing on ideal clocks and the pin rule too wide and too
+loose, both fixed before the first reviewed detailed route, which met every limit and
+target at once: peak 49.71 mW against 52.0, drop 2.11% at 1.25 times.
+
+| Run | Verdict |
+|---|---|
+| Whole sign-off on the working build (r24c), before its views were committed | SIGNOFF FAIL: drc (the derivative's M4.S.2 row, 100 markers, now pending), rebuilt and record, which the views and the record run settle; every other check passes, and every own check but the views' passes on the same build |
 
 ### Release 1.7
 
@@ -479,14 +576,15 @@ Python 3.
 | `make GRADE=1g4 check-grade-match` | The grade's LEF against release 1.5's in size and pins, its bump map and its supply wires against the 1.25 GHz grade's; its `make signoff` builds that grade first (`make grade-ref`) |
 | `make path-classes` | Worst setup and hold slack by path class, at SS and FF, on sign-off's extraction or (`PATH_STAGE=place`) on the placed layout |
 | `make GRADE=compact ...` | Any target above for the compact derivative: a fresh layout in `build/flow_compact` with the 1.25 GHz constraints, its settings (`flow/compact.tcl`), sign-off configuration (`signoff/mbp_slice_compact.toml`) and views (`views/compact`); its `make signoff` builds the 1.25 GHz grade first, whose ports and pin order its `frozen` holds it to |
-| `make groute` | The global-route probe of the clock tree stage's database: overflow by layer, crowded places, and slack by path class before any detailed route |
+| `make GRADE=depth12 ...` | Any target above for the twelve-level derivative: the RTL at depth 12 (its design file, `signoff/mbp_slice_depth12.json`, sets `MBP_DEPTH`), a fresh layout in `build/flow_depth12` with the 1.25 GHz constraints, its settings (`flow/depth12.tcl`), sign-off configuration (`signoff/mbp_slice_depth12.toml`) and views (`views/depth12`); its `make signoff` builds the 1.25 GHz grade first, as the compact derivative's does |
+| `make groute` | The global-route probe of the clock tree stage's database, on propagated clocks: overflow by layer, crowded places, and slack by path class, before and after the route stage's repair, before any detailed route |
 | `make grid-estimate`, `make bump-currents` | The drop of the grid on the clock tree stage's layout with power mapped from the 1.25 GHz grade; each bump's current at the workload's power |
 | `make hold-compare` | Hold at FF, endpoint by endpoint, on the final stage's extraction against sign-off's: the 100 worst endpoints of each, the largest and mean difference, and a verdict against a 2 ps bound |
 | `make frozen-count-cases` | Sign-off's `frozen` on two small cases of release 1.4's layout, to show how it counts added cells |
 
 Each own check has a target ending in `-rejects` that shows it failing on a bad input.
-CI (`make ci`) runs the checks of the two grades and of the compact derivative;
-`make signoff`, `make GRADE=1g4 signoff` and `make GRADE=compact signoff` each run one
-layout's whole sign-off.
+CI (`make ci`) runs the checks of the two grades and of the two derivatives, as the table
+under Targets and results gives; `make signoff` and `make GRADE=1g4`, `GRADE=compact` or
+`GRADE=depth12 signoff` each run one layout's whole sign-off.
 `build/` may be a link to a folder elsewhere. Every stage saves its database and is
 redone only when the content of its inputs changes.
