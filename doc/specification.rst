@@ -1021,6 +1021,10 @@ the output). Its units are the register block (the register and its read), the A
 on release 1.4's layout (Spare cells, HOLD in metal), so the outline and every base layer
 stay as frozen.
 
+Release 1.8 changes where the depth comes from, for the twelve-level derivative: the
+top's ``DEPTH`` defaults to the define ``MBP_DEPTH``, 14 unless the design file sets it.
+At depth 14 every netlist is the one recorded, so no released layout changes.
+
 The outline is fixed with the freeze. The frozen netlist has 22,322 cells,
 whose area with every flip-flop counted as its scan twin is 4,232 um2, and the
 14 banks take 9,831 um2. At 52% that needs 27,045 um2 of core. With the core
