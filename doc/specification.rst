@@ -1862,6 +1862,10 @@ the APB side (5) and the update loop (5).
      - 58.03
      - 49.71
 
+The power is sign-off's on the workload run's sustained window at depth 12, 1,201.2 to
+5,200.4 ns: it opens once the 32 books hold 11 levels each and closes before the drain,
+with a delta on every one of its 5,000 cycles (Runs, r24).
+
 Two fewer banks take 6.8 mW off the banks' 41.85 mW, more than the 2/14 (6.0 mW) that the
 target assumed. The registers, tree and logic give back 1.5 mW more against the grade
 (14.68 mW against 16.18 mW), from 742 fewer registers and 10% less wire, so the peak lands

@@ -63,6 +63,14 @@ whose ID register reported 14 at depth 12 failed it, as it should:
 Sign-off's testbench, coverage and mutant checks at depth 12 pass (bench 14 of 14 items,
 coverage 3 of 3, mutants 2 of 2).
 
+The power window lies in the sustained part of the workload run at depth 12. The run
+fills each of its 32 books to 11 levels (``DEPTH`` - 1) first; the window opens at 1,193.6
+ns, its first delta leaves at 1,201.2 ns and its last at 5,200.4 ns, after 2,500 steady
+events, and the drain follows to the run's end at 5,683.4 ns. The bench prints
+``egress_gbps`` only when the window's deltas equal its cycles, here 5,000 deltas on 5,000
+cycles (200.00 Gb/s), so the output runs at full rate over the whole window. Sign-off's
+power check counts activity from 1,201.2 to 5,200.4 ns of the run.
+
 Baseline, r24a
 --------------
 
