@@ -236,7 +236,8 @@ First reviewed layout, r24c
    record; not applicable: antenna, levels, faults
 
 ``rebuilt`` and ``record`` failed for want of the committed views and the configuration's
-rows, which followed; ``drc`` is the grades' M4.S.2 row for this configuration, now
+rows, which followed: with the views committed, ``--record`` on the same build ended in
+SIGNOFF OPEN (29 passed, open: drc) and wrote the 17 rows of ``runs/signoff.csv``; ``drc`` is the grades' M4.S.2 row for this configuration, now
 pending (``make GRADE=depth12 drc-pins``: all 112 distinct markers at bank pins). Every
 own check passed but ``check-views``, which had no committed views yet and passed once
 they were in (0.01 ps at SS and FF, 0.20 ps at TT).
@@ -289,6 +290,8 @@ they were in (0.01 ps at SS and FF, 0.20 ps at TT).
      - 43, 559, 19.4 um (none taken)
      - 43, 559, 16.1 um (none taken)
 
+``make GRADE=depth12 check-spares`` passes (43 modules of 559 cells, the farthest core
+flip-flop 16.1 um from a module) and ``check-spares-rejects`` rejects all 4 bad inputs.
 ``make GRADE=depth12 hold-compare`` joined the 122 worst hold endpoints at FF: 3 differ by
 more than 2 ps, the largest by 3.4 ps (``u_ingress.middle_sequence[9]``); sign-off's worst
 is +6.0 ps at ``u_ingress.event_raw[14]``, so the 7 ps repair margin was kept. ``make

@@ -50,3 +50,20 @@ mbp_slice_compact,setup_slack_ns,0.065773
 mbp_slice_compact,synth_cells,22511
 mbp_slice_compact,timed_endpoints,32774
 mbp_slice_compact,wire_length_um,302140
+mbp_slice_depth12,bench_egress_gbps,200
+mbp_slice_depth12,bench_latency_cycles,7
+mbp_slice_depth12,bench_window_end_ns,5200.4
+mbp_slice_depth12,bench_window_start_ns,1201.2
+mbp_slice_depth12,cell_area_um2,4301.1
+mbp_slice_depth12,core_area_um2,18754.8
+mbp_slice_depth12,die_area_um2,19991.6
+mbp_slice_depth12,excepted_endpoints,176
+mbp_slice_depth12,exceptions,18
+mbp_slice_depth12,hold_slack_ns,0.006012
+mbp_slice_depth12,max_delays_ns,2.8
+mbp_slice_depth12,period_ns,0.8
+mbp_slice_depth12,power_mw,49.7075
+mbp_slice_depth12,setup_slack_ns,0.060736
+mbp_slice_depth12,synth_cells,20220
+mbp_slice_depth12,timed_endpoints,29506
+mbp_slice_depth12,wire_length_um,270764

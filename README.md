@@ -382,6 +382,7 @@ target at once: peak 49.71 mW against 52.0, drop 2.11% at 1.25 times.
 | Run | Verdict |
 |---|---|
 | Whole sign-off on the working build (r24c), before its views were committed | SIGNOFF FAIL: drc (the derivative's M4.S.2 row, 100 markers, now pending), rebuilt and record, which the views and the record run settle; every other check passes, and every own check but the views' passes on the same build |
+| `--record` on the same build, with the views committed (r24c) | SIGNOFF OPEN: 29 passed (rebuilt among them); open: drc; wrote the configuration's 17 rows of `runs/signoff.csv`, committed with the release |
 
 ### Release 1.7
 
