@@ -734,8 +734,8 @@ derivative had already run by then, by mistake (D11).
        block's east end, the north pitch and the hold buffer count.
      - minor
      - The specification gives the logs' figures: columns at x = 2.160, 32.832, 49.680,
-       80.352, 97.200 and 127.872 um, the block ending at 144.592 um, north pins at
-       0.288 um or more.
+       80.352, 97.200 and 127.872 um, the block ending at 144.592 um, and the north pins
+       0.240 to 0.720 um apart under the reviewed pin rule.
      - Specification, The twelve-level derivative
    * - D11
      - The build folder held a routed layout made before the review, which the plan did not

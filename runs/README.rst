@@ -387,6 +387,17 @@ the standard cell area without fill, taps and banks.
      - 4,301.1
      - 668
      - ``r24_release_1_8.rst``
+   * - r25
+     - clean checkout of 152ad10 (release 1.8), the four layouts
+     - whole sign-off, release
+     - +60.7
+     - 0
+     - +6.0
+     - 0 violations
+     - 0 (deck: 100)
+     - 4,301.1
+     - 668
+     - ``r24_release_1_8.rst``
 
 Runs r20a to r21 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
 sign-off's timing groups on its own extraction at 0.714 ns. Runs r22a to r22 are of the
@@ -396,7 +407,7 @@ is at FF before its hold repair; r22d, r22 and r23 give sign-off's timing groups
 r24a to r24c are of the twelve-level derivative (``make GRADE=depth12``): r24a's probe
 timed on ideal clocks, as every probe before it did (design review, D1), and gives the
 hold at FF before repair; r24b gives the slack after the route stage's repair on
-propagated clocks; r24c gives sign-off's timing groups. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
+propagated clocks; r24c and r25 give sign-off's timing groups. Every run but r07 placed the same floorplan: a die of 214.272 x 133.920 um (1.6:1), a core of
 209.952 x 129.600 um and 51.7% starting utilization, from 22,322 synthesized cells of
 which 1,526 are SLVT (6.8%). The final netlist of r03 holds 25,391 cells, 1,713 of them
 SLVT (6.7%).

@@ -128,6 +128,25 @@ describe an ideal tree.
 ``make GRADE=depth12 grid-estimate`` read 1.79% and 1.13% on VDD and VSS at the 52.0 mW
 target and 2.24% and 1.41% at 1.25 times.
 
+Closure plan
+------------
+
+The plan that went to the review, by class and by region, from the baseline:
+
+- Setup: no class within 60 ps of zero before repair; the route stage's repair keeps its
+  40 ps margin. No change.
+- Hold at FF: the fabric ports and the bank write pins fail before repair, as in every
+  layout; hold repair with the 7 ps margin, the banks kept 75 ps ahead.
+- Port register skew: the flow holds each port register 1 ps inside sign-off's 40 ps.
+- Congestion: the tracks over the reserve lie in channel 2 and in the bank pin strips where
+  the rows of banks meet; the four variants above changed their place, not their count, so
+  the baseline is routed and the detailed route must end with 0 violations.
+- Power: the compact derivative's density of 0.70 and tree slew aim of 50 ps are in from
+  the start; the register tree's clustering and the repair buffers come next if the target
+  is missed.
+- Drop: measured on the routed layout at 1.0 and 1.25 times; M9 between the bundles in the
+  north band would be the fix if 3% were passed.
+
 Review and an unplanned route
 -----------------------------
 
@@ -141,8 +160,8 @@ chosen from it. The fixes of the review:
   repair and incremental global route (D1).
 - Only the north pins leave the strap tracks, at the spacing of M5's table beside the
   strap (72 nm), five tracks apart; the south row keeps one pitch (D5, D6). The pin shapes
-  are moved in the database, since the pin placer shifted five pins by a track onto strap
-  tracks where another pin still stood.
+  are moved in the database, since the pin placer shifted five pins by a track where
+  another pin still stood, one of them onto a strap track, which the check caught.
 - The drop estimate is calibrated like for like (D2), the M8 split was measured on one
   placement (D3), and hold and power were measured on the first reviewed layout (D4, D8).
 
@@ -299,11 +318,64 @@ GRADE=depth12 ir`` read 1.69% and 1.16% on VDD and VSS at 49.71 mW and 2.11% and
 62.13 mW; the estimate, scaled to the measured power, was low by a factor of 1.30. Every
 target was met on this layout, so no closure attempt followed.
 
+Release runs, r25
+-----------------
+
+Each on a clean clone with an empty home folder, at 6 threads for the flow and 8 jobs for
+sign-off. The release commit is 152ad10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+   * - ``make GRADE=depth12 signoff``
+     - 152ad10
+     - SIGNOFF OPEN: 30 passed (``rebuilt`` 8 of 8 and ``record`` 19 of 19 among them);
+       open: drc (the derivative's M4.S.2 row, 100 markers); every own check passes in the
+       same run (27 minutes). Database f2b62f6c..., the working build's; the hand-off's
+       manifest names the commit.
+   * - ``--release`` on the same build
+     - 152ad10
+     - SIGNOFF FAIL: 30 passed; failed: drc, since a release allows no open row. Coverage
+       and mutants pass on the design's own bench alone.
+   * - ``--record`` on the same build
+     - 152ad10
+     - SIGNOFF OPEN: 29 passed; the 17 figures written equal the committed rows (no change
+       to ``runs/signoff.csv``).
+   * - CI (``.ci/run``)
+     - 152ad10
+     - 62 passed, 0 failed, 20.5 minutes, beside the derivative's ``make signoff``.
+   * - ``make signoff`` of the 1.25 GHz grade
+     - 6d3784e
+     - SIGNOFF OPEN: 30 passed; open: drc (204 markers); every own check passes (32
+       minutes). Database 6dec4e0a..., release 1.5's.
+   * - ``make GRADE=1g4 signoff``
+     - 152ad10
+     - SIGNOFF OPEN: 30 passed; open: drc (the grade's M4.S.2 row, 236 markers); every own
+       check passes (28 minutes). Database 48bd2e02..., release 1.6's.
+   * - ``make GRADE=compact signoff``
+     - 152ad10
+     - SIGNOFF OPEN: 30 passed; open: drc (the derivative's M4.S.2 row, 64 markers); every
+       own check passes (27 minutes). Database 0af003a6..., release 1.7's.
+   * - ``make signoff`` of the 1.25 GHz grade
+     - 152ad10
+     - SIGNOFF OPEN: 30 passed; open: drc (204 markers); every own check passes (28
+       minutes). Database 6dec4e0a..., release 1.5's.
+
+The three released layouts thus rebuilt their recorded databases at the release commit
+itself. The 1.25 GHz grade also ran earlier on 6d3784e, which carries every change of the
+release to the flow, the checks, the RTL and the testbench; 152ad10 adds the derivative's views, pending row, recorded figures and
+documents (``git diff --stat 6d3784e 152ad10`` lists only ``views/depth12``,
+``signoff/pending``, ``runs/``, ``doc/`` and ``README.md``).
+
 Not run
 -------
 
 - No drop run on a stream that writes every bank; the drop is the workload's.
 - No whole-die DRC deck; sign-off's deck ran on its 44 default windows.
-- ``make GRADE=depth12 check-views-rejects`` and ``hold-compare-rejects`` were not run on
-  this layout; their cases are the compact derivative's and ran in release 1.7.
+- ``make GRADE=depth12 hold-compare-rejects`` was not run on this layout; its case ran on
+  the compact derivative in release 1.7. ``make GRADE=depth12 check-views-rejects`` ran on
+  the working build and rejected all four bad inputs.
 - Glitch power is left out, as in every layout.

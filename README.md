@@ -176,8 +176,8 @@ signoff` on a clean checkout of the release commit a1fc98a, rebuilt the same dat
 Figures are from the derivative's whole sign-off run on the working build of release 1.8
 ([record](runs/r24_release_1_8.rst)) and the project's own checks on the same build,
 except where a row names another source. The release run r25, `make GRADE=depth12
-signoff` on a clean checkout of the release commit, is recorded under
-[Releases](#releases). The 1.25 GHz grade's figure (release 1.5, r19) stands in brackets.
+signoff` on a clean checkout of the release commit 152ad10, rebuilt the same database
+(f2b62f6c...) and gave the same figures. The 1.25 GHz grade's figure (release 1.5, r19) stands in brackets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -363,7 +363,7 @@ its database to the recorded sha256 (420b333f...).
 
 ### Release 1.8
 
-The twelve-level derivative ([record](runs/r24_release_1_8.rst)): release 1.5's RTL at
+Commit 152ad10, the twelve-level derivative ([record](runs/r24_release_1_8.rst)): release 1.5's RTL at
 `DEPTH` 12, with twelve banks, laid out afresh at 1.25 GHz in a die of 178.848 x 111.780
 um, 69.7% of the grades' (specification, The twelve-level derivative), built by `make
 GRADE=depth12` and signed off with `signoff/mbp_slice_depth12.toml`, views in
@@ -383,6 +383,14 @@ target at once: peak 49.71 mW against 52.0, drop 2.11% at 1.25 times.
 |---|---|
 | Whole sign-off on the working build (r24c), before its views were committed | SIGNOFF FAIL: drc (the derivative's M4.S.2 row, 100 markers, now pending), rebuilt and record, which the views and the record run settle; every other check passes, and every own check but the views' passes on the same build |
 | `--record` on the same build, with the views committed (r24c) | SIGNOFF OPEN: 29 passed (rebuilt among them); open: drc; wrote the configuration's 17 rows of `runs/signoff.csv`, committed with the release |
+| `make GRADE=depth12 signoff` on a clean checkout of the release commit 152ad10 (r25) | SIGNOFF OPEN: 30 passed (rebuilt and record among them); open: drc (the derivative's `tool:` row, 100 markers); every own check passes in the same run, 27 minutes; database f2b62f6c..., the working build's |
+| `--release` on the same build (r25) | SIGNOFF FAIL: 30 passed; failed: drc, since a release allows no open row |
+| `--record` on the same build (r25) | SIGNOFF OPEN: 29 passed; figures equal to the committed rows |
+| CI on a clean checkout of 152ad10 (r25) | 62 passed, 0 failed, 20.5 minutes |
+| `make GRADE=compact signoff` on a clean checkout of 152ad10 (r25) | SIGNOFF OPEN: 30 passed; open: drc (64 markers); every own check passes; release 1.7's database (0af003a6...) rebuilt |
+| `make GRADE=1g4 signoff` on a clean checkout of 152ad10 (r25) | SIGNOFF OPEN: 30 passed; open: drc (236 markers); every own check passes; release 1.6's database (48bd2e02...) rebuilt |
+| `make signoff` of the 1.25 GHz grade on a clean checkout of 152ad10 (r25) | SIGNOFF OPEN: 30 passed; open: drc (204 markers); every own check passes; release 1.5's database (6dec4e0a...) rebuilt |
+| `make signoff` of the 1.25 GHz grade on a clean checkout of 6d3784e (r25), which holds every change of the release but the derivative's views, rows and documents | SIGNOFF OPEN: 30 passed; open: drc (204 markers); every own check passes; release 1.5's database (6dec4e0a...) rebuilt |
 
 ### Release 1.7
 
