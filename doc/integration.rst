@@ -181,9 +181,15 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous and active low, and each reaches only the
 synchronizer of its own clock. Both clocks must run while either reset is low. Each
-reset must be held low for at least 80 ns. After power-up, ``presetn`` must be low for
-at least 30 ns before ``rst_n`` rises. The interface specification gives what each reset
-does alone, and the wait states of an APB access around a reset.
+reset must be held low for at least 80 ns and eight ``pclk`` cycles. After power-up,
+``presetn`` must be low for at least 40 ns (four ``pclk`` cycles) before ``rst_n`` rises.
+The interface specification gives what each reset does alone, and the wait states of an
+APB access around a reset.
+
+A register access that meets the start of a core reset waits until the fifth ``pclk`` edge
+after ``rst_n`` rises, so the APB bus can wait as long as the core reset lasts. A bus
+timeout, or a reset sequence that leaves the slice's registers alone while its core is held
+in reset, must allow for that.
 
 Scan
 ----

@@ -125,7 +125,10 @@ An event is transferred at a rising edge of ``clk`` at which ``ev_valid`` and
 one of any two consecutive cycles, so at most one event is accepted every two
 cycles. It is 1 every other cycle when all of these hold: the core is out of
 reset, ``CONTROL.pause`` is 0, and the delta queue has room for two more deltas
-beyond those already promised to accepted events (see Back-pressure).
+beyond those already promised to accepted events (see Back-pressure). These
+conditions are taken as they stand before the edge that loads ``ev_ready``, so
+a delta that leaves at that edge, or a place given back at it, counts only
+from the next decision.
 
 .. list-table:: Event word ``ev_data``
    :header-rows: 1
@@ -192,11 +195,15 @@ For an event with price ``P``, a held level matches when its price equals
        ``(P, Q, C)``
      - Insert ``(P, Q, C)`` at ``r``; a miss if ``Q`` or ``C`` is 0
 
-A quantity that has saturated at ``QMAX`` stays at ``QMAX``: add, reduce and
-remove leave it there (remove still lowers the count), and only a level load
-at that price replaces it or deletes the level. The matching core must send
-that level load once the true quantity falls below ``QMAX``. A change is
-applied even when the new values equal the old ones.
+A quantity at ``QMAX``, however it got there, counts as saturated and stays at
+``QMAX``: add, reduce and remove leave it there (remove still lowers the
+count), and only a level load at that price replaces it or deletes the level.
+The matching core must send that level load once the true quantity falls below
+``QMAX``. A change is applied even when the new values equal the old ones.
+
+Counts are not tracked above ``CMAX``. After a remove at a price whose true
+count is still ``CMAX`` or more, the matching core must send a level load at
+that price before any other event of that side.
 
 An insert at ``r`` moves the levels from ``r`` onwards one position down. When
 ``n`` is ``DEPTH`` the level at position ``DEPTH-1`` is pushed off the end and
@@ -308,11 +315,12 @@ latency from acceptance to the first delta is therefore 7 cycles with
 
 The delta queue holds 12 deltas, counting the output register. Each accepted
 event reserves two places when it is accepted and gives back those it does not
-use once it is classified. With ``dl_ready`` held at 1 the reservation never
-holds back an event, so at one event every two cycles with two deltas each the
-block sends one delta every cycle, which is 160 bits at 1.25 GHz or 200 Gb/s.
-When ``dl_ready`` is held at 0, ``ev_ready`` falls once the reservations reach
-the queue's size, and no delta is ever lost.
+use at the seventh edge after its acceptance, one after it is classified. With
+``dl_ready`` held at 1 the reservation never holds back an event, so at one
+event every two cycles with two deltas each the block sends one delta every
+cycle, which is 160 bits at 1.25 GHz or 200 Gb/s. When ``dl_ready`` is held at
+0, ``ev_ready`` falls once the reservations reach the queue's size, and no
+delta is ever lost.
 
 Holding the output
 ------------------
@@ -422,14 +430,16 @@ cycle.
      - [0] hold: no new delta starts on ``dl_*`` while set (see Holding the
        output). Other bits read 0. Reset value 0.
 
-The counters are 32 bits wide, wrap at 2^32, and are cleared by the core
-reset. The APB side answers a read of ID, a write to a read-only register and
-any access to an offset not in the map by itself. Every other access (a read
-of CONTROL, STATUS, HOLD or a counter, or a write of CONTROL or HOLD) needs the
-core. The
-APB side passes it to the core on ``clk`` by a request and acknowledge through
-two-flop synchronizers, or refuses it when it sees the core in reset as the
-transfer starts.
+The counters are 32 bits wide, wrap at 2^32, and are cleared by the core reset.
+Each counter counts at the edge after its event: EVENTS at the edge after the
+accept, DELTAS and STALLS at the edge after the transfer or the stalled cycle,
+and DROPS and MISSES at the seventh edge after the event's acceptance, one
+after it is classified. The APB side answers a read of ID, a write to a
+read-only register and any access to an offset not in the map by itself. Every
+other access (a read of CONTROL, STATUS, HOLD or a counter, or a write of
+CONTROL or HOLD) needs the core. The APB side passes it to the core on ``clk``
+by a request and acknowledge through two-flop synchronizers, or refuses it when
+it sees the core in reset as the transfer starts.
 
 A transfer starts at the rising edge of ``pclk`` that ends its setup phase,
 unless the APB side is not ready at that edge. It then starts at the first
@@ -523,10 +533,11 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and each is passed
 through a synchronizer of its own clock (three flip-flops on ``clk``, two on
-``pclk``). Both clocks must run during a reset. Each reset must be held low
-for at least 80 ns, which covers the synchronizers and the full round trip of
-the register handshake (two ``pclk`` synchronizer stages and three ``clk``
-stages each way, plus the response).
+``pclk``). Both clocks must run during a reset. Either clock may stop at other
+times while no register transfer is under way. Each reset must be held low for
+at least 80 ns and eight ``pclk`` cycles, which covers the synchronizers and
+the full round trip of the register handshake (two ``pclk`` synchronizer stages
+and three ``clk`` stages each way, plus the response).
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -536,13 +547,14 @@ stages each way, plus the response).
      - Effect
    * - ``rst_n``
      - Every book reads as empty afterwards, whatever the memories hold.
-       Events in flight and deltas in the queue are discarded, and the
-       counters and CONTROL return to 0. ``ev_ready`` and ``dl_valid`` are 0
-       from the fourth rising ``clk`` edge after ``rst_n`` falls until at
-       least the third edge after it rises. Deltas sent before they fall are
-       those expected from the events so far, in order. Register accesses that
-       need the core are answered with ``pslverr`` while the APB side sees
-       the core in reset.
+       Events in flight and deltas in the queue are discarded, and the counters
+       and CONTROL return to 0. ``ev_ready`` and ``dl_valid`` are 0 from the
+       fourth rising ``clk`` edge after ``rst_n`` falls until the fourth edge
+       after it rises, at which ``ev_ready`` can rise again (the fifth when the
+       synchronizer resolves late). Deltas sent before they fall are those
+       expected from the events so far, in order. Register accesses that need
+       the core are answered with ``pslverr`` while the APB side sees the core
+       in reset.
    * - ``presetn``
      - The APB side returns to idle. ``pready``, ``prdata`` and
        ``pslverr`` are 0 from the third rising ``pclk`` edge after
@@ -550,7 +562,7 @@ stages each way, plus the response).
        fresh look at the core's state, and starts no transfer before the
        fifth rising edge (see Registers). An access may begin its setup
        phase in the first cycle after the reset ends and waits in its access
-       phase until then. Books, counters and CONTROL are not touched.
+       phase until then. Books, counters, CONTROL and HOLD are not touched.
    * - both
      - Each acts as above. They may be released in either order.
 
@@ -558,10 +570,11 @@ An event accepted after ``rst_n`` has fallen but before ``ev_ready`` drops is
 discarded, and so are deltas not transferred by the time ``dl_valid`` drops.
 
 After power-up and after scan shift, ``presetn`` must have been low for at
-least 30 ns before ``rst_n`` rises. Until its own reset lands, the APB side can
-hold a random request, which the core would otherwise serve as soon as it
-leaves reset. The register crossing also assumes that ``clk`` runs at least
-five times as fast as ``pclk``, as it does in functional operation.
+least 40 ns (four ``pclk`` cycles) before ``rst_n`` rises. Until its own reset
+lands, the APB side can hold a random request, which the core would otherwise
+serve as soon as it leaves reset. The register crossing also assumes that
+``clk`` runs at least five times as fast as ``pclk``, as it does in functional
+operation.
 
 Scan
 ----

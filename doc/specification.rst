@@ -123,16 +123,17 @@ Delta queue
 ~~~~~~~~~~~
 
 Each event reserves two places in the delta queue when it is accepted and
-gives back those it does not use once it is classified at edge 6. Its first
+gives back those it does not use at edge 7, one edge after it is classified.
+Its first
 delta leaves the output register at edge 8 and its second at edge 9 when
 ``dl_ready`` is 1. At full rate, with an event every two cycles and two deltas
 each, the reservations held just after an accepting edge ``t`` are those of
 the events accepted at ``t``, ``t-2``, ``t-4`` and ``t-6`` (two each) and one
 of the event accepted at ``t-8``, which is nine. The next decision, for the
-accept at ``t+2``, is registered at edge ``t+1`` once that last delta has
-left, and needs two free places on top of eight, so ten places are the least
-that never stop an event. The queue holds 12 deltas, counting the output
-register, which leaves two places for the registered ready.
+accept at ``t+2``, is registered at edge ``t+1`` from the places in use before
+that edge, nine, because a delta that leaves at an edge counts only from the
+next decision. With the two new places that makes eleven, the least that
+never stops an event, and the queue holds 12, counting the output register.
 
 While HOLD is set (Interface specification, Holding the output) an empty
 output register takes no delta, so the queue's own eleven entries are all the
@@ -189,7 +190,16 @@ ns, plus the core's own three synchronizer stages. An APB reset must last
 until the core has seen the request fall and dropped its acknowledge, three
 ``clk`` stages and one cycle after the two ``pclk`` stages of the reset
 synchronizer, about 25 ns. Both fit in 80 ns, eight ``pclk`` cycles, with a
-margin for the phase of the two clocks.
+margin for the phase of the two clocks. After power-up ``presetn`` must lead
+``rst_n`` by 40 ns, four ``pclk`` cycles: the APB side drops a random held
+request at the third ``pclk`` edge after ``presetn`` reaches its synchronizer,
+up to 30 ns, which the constraints' bounds of 2 ns on the ``presetn`` wire and
+one ``clk`` period on the crossing bring to 32.8 ns at the core's synchronizer
+(32.7 ns at 1.4 GHz), while the core first samples the request at the fourth
+``clk`` edge after ``rst_n`` reaches its own synchronizer, at least three
+periods later (2.4 ns, or 2.14 ns); so the lead must exceed 30.4 ns (30.6 ns),
+and the rest of the 40 ns covers a skew between the two reset wires at the
+top.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1, each
 domain shifts on its own clock, and no chain mixes domains: chains 0 to 7 are
