@@ -1521,7 +1521,7 @@ core is 67% full after routing, the north pins are half as far apart, and the dr
 third fewer bumps, is 0.3 to 0.4 points higher than the grades'.
 
 The twelve-level derivative
---------------------------
+---------------------------
 
 A product that publishes eight levels needs less held depth than fourteen, and takes a
 slice that holds twelve levels a side. The derivative is release 1.5's RTL with ``DEPTH``

@@ -398,6 +398,17 @@ the standard cell area without fill, taps and banks.
      - 4,301.1
      - 668
      - ``r24_release_1_8.rst``
+   * - r26
+     - commits 8e4a93d and cb30652, the testbench's APB drive and writes cut by presetn
+     - testbench, coverage and mutants at depths 14 and 12
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r26_testbench_apb_drive.rst``
 
 Runs r20a to r21 are of the 1.4 GHz grade (``make GRADE=1g4``), whose figures are
 sign-off's timing groups on its own extraction at 0.714 ns. Runs r22a to r22 are of the

@@ -273,10 +273,10 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   to keep its own bound on both reset wires. The flow's ECO and final stages extract with
   a command of the router's own, which OpenROAD lacks (Tools of the flow, section Tool
   settings).
-- **What the locked testbench alone misses**: the extra testbench (`tests/mbp_cases_tb.sv`,
+- **What the sign-off testbench alone misses**: the extra testbench (`tests/mbp_cases_tb.sv`,
   counted for coverage and mutants but not at a release) catches a fresh row that is not
   written whole after a core reset (review row P2), and in mutant draw 3 a bit of level
-  10's new quantity; the locked bench passes both. Three mutants of the fresh-row and
+  10's new quantity; the sign-off bench passes both. Three mutants of the fresh-row and
   mask terms that only add writes of a word the bank already holds (a forwarded row
   taken as fresh, a level taken as held) survived both benches in release 1.3; since
   release 1.4 the extra testbench's bank checks catch them (draws 2 and 3: 30 of 30). No output can show
@@ -290,7 +290,7 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   (17.8 ps of setup slack in the flow). The flow fails on any router violation, but does
   not compare each untouched net's wires with release 1.4's; sign-off counts 66 nets
   routed again, the 66 that the change touched. The HOLD testbench gets no credit from
-  the mutant draw, whose only mutant in the changed lines the locked bench caught; its
+  the mutant draw, whose only mutant in the changed lines the sign-off bench caught; its
   four broken copies (`make check-hold-rejects`) stand in. After the change the NAND2
   and NOR2 spares are thin in the north-east corner (the farthest core flip-flop from a
   free NOR2 lies 75 um away), so a later change by the APB side must reach further.
@@ -328,15 +328,13 @@ or delete within the first eight levels, so an event reads 13.0 banks and writes
   that edge at one pitch; the north pins keep off them. The grid generator leaves out 55
   M5 to M6 via sites at the bank rows' edges (design review, D9). A detailed route of the
   derivative ran before the review by mistake and was set aside (Runs, r24). The
-  testbench's idle bus no longer draws HOLD's register index, a change that the run at
-  depth 12 called for although it is no assumption of fourteen levels (Runs, r24). The
   drop was analysed on the workload, not on a stream that writes every bank; no bump
   rating is known, and the busiest bump carries 32.2 mA (integration notes, Bump currents
   of every layout).
 - **Weaknesses**: the middle event register, which copies the event register on the same
   edge, took 76 hold buffers when the event register moved ahead of the tree, and the
   hold buffers into the row register move with each clock tree; hold at FF is +5.9 ps.
-  The idle power comes from a run of the extra testbench, since the locked one has no
+  The idle power comes from a run of the extra testbench, since the sign-off one has no
   idle stretch. Spreading the bank columns over the die was tried and rejected
   ([run r07](runs/r07_bank_columns_spread.rst)), so the east quarter still holds little
   logic.
@@ -361,6 +359,21 @@ then `signoff run signoff/mbp_slice.toml --release` runs on that build. Releases
 stays buildable: release 1.5's flow builds it from that commit (`make base`) and holds
 its database to the recorded sha256 (420b333f...).
 
+### Since release 1.8
+
+The layouts, RTL and constraints are release 1.8's. The interface specification, the
+specification and the integration notes were corrected in ten places (commit 37e0bbf):
+when `ev_ready` counts the delta queue's places, a power-up lead of 40 ns of `presetn`
+over `rst_n`, resets of at least 80 ns and eight `pclk` cycles, how long an APB access
+that meets a core reset waits, quantities at `QMAX` and counts above `CMAX`, what each
+reset leaves alone, when `ev_ready` returns, stopped clocks and when each counter counts.
+The testbench puts the APB master's bus on the ports 0.5 ns after each `pclk` edge, draws
+the idle bus's noise in full, and checks that a CONTROL or HOLD write cut by `presetn`
+leaves its register old or written and the other untouched, with HOLD writes cut in each
+of ten cycles (commits 8e4a93d and cb30652, [record](runs/r26_testbench_apb_drive.rst)).
+Its ten runs pass at depths 14 and 12 and at 0.714 ns, and it alone now reaches every
+line and branch of the RTL.
+
 ### Release 1.8
 
 Commit 152ad10, the twelve-level derivative ([record](runs/r24_release_1_8.rst)): release 1.5's RTL at
@@ -371,7 +384,8 @@ GRADE=depth12` and signed off with `signoff/mbp_slice_depth12.toml`, views in
 design file sets it, and the testbench takes its depth from the same define; at depth 14
 the netlists of the three released layouts are byte for byte those of their records, and
 the ten testbench runs print the same lines. At depth 12 one run showed a sampling race of
-the testbench's idle APB bus, mended in the bench alone (Runs, r24). The ports, registers,
+the testbench's APB drive, kept off in this release by leaving HOLD's index out of the idle
+bus's noise (Runs, r24), and mended at its cause after it (Runs, r26). The ports, registers,
 clocks, budgets and pin order are the 1.25 GHz grade's, at new positions, with the north
 pins off the M5 strap tracks, on a bump map of eight bumps by the same rule and the
 grades' straps. The baseline, to global route, met every setup class; the review (design
@@ -577,7 +591,7 @@ Python 3.
 | `make views` | Copies the small text views of the last hand-off into `views/` for committing |
 | `make check-views`, `make drc-pins` | The Liberty, LEF, pin order and bump map held to the block; the M4.S.2 markers held to the bank pins |
 | `make xcheck`, `make scan-flush` | Four-state reset check of the RTL, scan flush of the final netlist |
-| `make check-assertions` | The locked testbench from 16 random two-state starts of the RTL, where no assertion may fire (review row P5) |
+| `make check-assertions` | The sign-off testbench from 16 random two-state starts of the RTL, where no assertion may fire (review row P5) |
 | `make check-clocks` | Register tree and bank branch at SS and FF: the banks' advance, each bank on a gate of its own, and each gate's enable slack |
 | `make idle-power` | Sign-off's power check on the idle run, held to 10 mW |
 | `make hold-buffers` | Hold buffers of the final layout by port group and by the register they feed |
