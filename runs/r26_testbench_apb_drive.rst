@@ -184,6 +184,18 @@ On clean checkouts of cb30652 with an empty home folder:
        passes in the working checkout). The bench's 14 items and gatesim's 20 (the bench on both
        netlists) pass; every own check passes; release 1.5's database (6dec4e0a...) is
        rebuilt. 37.5 minutes.
+   * - ``make GRADE=depth12 signoff``
+     - SIGNOFF OPEN: 29 passed; open: drc (100 markers, the derivative's row). Bench 14,
+       gatesim 20 at depth 12; every own check passes; database f2b62f6c... rebuilt.
+   * - ``make GRADE=1g4 signoff``
+     - SIGNOFF OPEN: 29 passed; open: drc (236 markers). Bench and gatesim at 0.714 ns
+       pass; every own check passes; database 48bd2e02... rebuilt.
+   * - ``make GRADE=compact signoff``
+     - SIGNOFF OPEN: 29 passed; open: drc (64 markers). Bench and gatesim pass; every own
+       check passes; database 0af003a6... rebuilt.
+
+The last three ran side by side after the first two, 43 to 49 minutes each with the
+machine loaded beyond its cores for part of the time.
 
 Not done
 --------

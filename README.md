@@ -372,7 +372,9 @@ the idle bus's noise in full, and checks that a CONTROL or HOLD write cut by `pr
 leaves its register old or written and the other untouched, with HOLD writes cut in each
 of ten cycles (commits 8e4a93d and cb30652, [record](runs/r26_testbench_apb_drive.rst)).
 Its ten runs pass at depths 14 and 12 and at 0.714 ns, and it alone now reaches every
-line and branch of the RTL.
+line and branch of the RTL. On clean checkouts of cb30652 the four layouts' `make signoff`
+rebuild their released databases and end SIGNOFF OPEN on their drc rows alone, with the
+bench and gatesim passing, and CI passes (62 of 62).
 
 ### Release 1.8
 
